@@ -1,0 +1,438 @@
+Staircase decoder slice
+=======================
+
+The slice is the soft-decision inner decoder of a staircase code in a 1.6T
+coherent DSP, which holds 128 of them. It takes 4-bit channel values from the
+demapper, decodes them in a sliding window of eight blocks that four identical
+partitions share, and sends hard decisions to the outer decoder. It is built in
+ASAP7 for 1.125 GHz (888.9 ps) at the slow corner (SS, 0.63 V, 100 C).
+
+This document is the specification. What is seen at the ports and registers is
+given in the interface description, and the reference model in ``model/``
+follows this document bit for bit.
+
+Code
+----
+
+A block ``B(j)`` is 64 by 64 bits. Row ``r`` of the matrix
+``[B(j-1)^T B(j)]`` is a codeword of the extended Hamming (128,120) code, the
+codeword ``(j, r)``. Its positions are numbered as follows.
+
+=============  =========================================  ===========
+positions      contents                                    name
+=============  =========================================  ===========
+0 to 63        column ``r`` of ``B(j-1)``, rows 0 to 63    column half
+64 to 127      row ``r`` of ``B(j)``, columns 0 to 63      row half
+=============  =========================================  ===========
+
+Columns 56 to 63 of every block are parity, so positions 120 to 127 of every
+codeword are its parity and a block carries 64 x 56 = 3,584 payload bits
+(rate 7/8).
+
+Parity-check matrix
+~~~~~~~~~~~~~~~~~~~
+
+Each position ``i`` has a 7-bit column ``col(i)``:
+
+* ``col(i)`` for ``i`` in 0 to 119 is the ``i``-th value, counted from 0 in
+  increasing order, of the 7-bit values that are neither zero nor a power of
+  two (3, 5, 6, 7, 9, ...).
+* ``col(120 + k) = 2^k`` for ``k`` in 0 to 6.
+* ``col(127) = 0``. Position 127 is the overall parity.
+
+The syndrome of a word ``y`` is the XOR of ``col(i)`` over the positions where
+``y`` is 1, and its parity is the XOR of all 128 bits. A codeword has syndrome
+0 and even parity. The inverse map ``pos(s)`` of a non-zero syndrome is
+``120 + k`` when ``s = 2^k``, and ``s - 2 - floor(log2(s))`` otherwise.
+
+Encoding
+~~~~~~~~
+
+The encoder starts from the all-zero block ``B(0)``, which is never sent. For
+``j >= 1`` and each row ``r``, positions 0 to 119 of codeword ``(j, r)`` are
+column ``r`` of ``B(j-1)`` and columns 0 to 55 of row ``r`` of ``B(j)``. The
+parity bit at position ``120 + k`` is the XOR of the information bits whose
+column has bit ``k`` set, and position 127 makes the parity of the whole
+codeword even.
+
+Soft values
+-----------
+
+Every position of a block in the window holds a 4-bit soft value
+``{sign, magnitude}``. Bit 3 is the hard decision (1 means the bit is 1) and
+bits 2 to 0 are the magnitude, 0 to 7. The signed value is ``x = +m`` when the
+sign is 0 and ``x = -m`` when it is 1. Channel values arrive in this format
+from the demapper, and every writeback replaces them.
+
+Decoding a codeword
+-------------------
+
+The decoder is a Chase decoder with ``LIST_SIZE`` test patterns on
+``p = log2(LIST_SIZE)`` least reliable positions. ``LIST_SIZE`` is 4, 8 or 16.
+For a codeword with values ``(h_i, m_i)``, ``i`` = 0 to 127:
+
+1. ``S`` is the syndrome and ``P`` the parity of the hard decisions ``h``.
+2. The least reliable positions ``LRP_0`` to ``LRP_(p-1)`` are the first ``p``
+   positions in increasing order of ``(m_i, i)``. Equal magnitudes are taken in
+   order of position.
+3. For each pattern ``t`` from 0 to ``LIST_SIZE - 1``, ``F_t`` is the set of
+   ``LRP_b`` for which bit ``b`` of ``t`` is 1. ``S_t`` is ``S`` XOR the
+   columns of ``F_t``, and ``P_t`` is ``P`` XOR the size of ``F_t`` modulo 2.
+4. The correction ``E_t`` of the pattern is indexed by its syndrome:
+
+   ===========  ========  ====================
+   ``S_t``      ``P_t``   ``E_t``
+   ===========  ========  ====================
+   0            0         empty
+   0            1         {127}
+   not 0        1         {``pos(S_t)``}
+   not 0        0         pattern is invalid
+   ===========  ========  ====================
+
+   A pattern whose correction falls on one of its own flipped positions
+   (``E_t`` meets ``F_t``) is also invalid. Its candidate is always found by
+   another pattern, so nothing is lost.
+5. A valid pattern gives the candidate ``D_t = F_t + E_t``, the set of
+   positions that it flips, and the metric ``M_t``, the sum of ``m_i`` over
+   ``D_t``.
+6. The best pattern ``t*`` is the valid pattern with the lowest metric, the
+   lowest ``t`` among equal metrics. The decision is
+   ``d_i = h_i XOR (i in D_t*)``.
+7. For each position, the competitor metric ``C_i`` is the lowest ``M_t`` of
+   the valid patterns whose membership of ``i`` in ``D_t`` differs from that
+   of ``t*``. The reliability is ``R_i = min(C_i - M_t*, 15)``, or 15 when
+   there is no such pattern.
+8. The soft output is ``L_i = +R_i`` when ``d_i`` is 0 and ``-R_i`` when it is
+   1, and the sum is ``s_i = x_i + L_i`` (-22 to 22).
+9. The new value has magnitude ``min(7, floor(|s_i| / 2))`` and sign 1 when
+   ``s_i < 0``, 0 when ``s_i > 0`` and ``d_i`` when ``s_i = 0``.
+
+A codeword with no valid pattern keeps its values. A flip is a position whose
+new sign differs from the sign that was read. Flips can occur only in
+``D_t*``, so a codeword flips at most ``p + 1`` positions.
+
+Revision with skipped writeback
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the ECO revision a codeword is not written back when its hard decisions as
+read have ``S = 0``, ``P = 0`` and a smallest magnitude (``m`` of ``LRP_0``) of
+5 or more. Its values then stay as they were, and it counts no flips. The base
+revision writes back every decoded codeword.
+
+Window
+------
+
+Block ``j`` lives in slot ``j mod 8``. Partition ``p`` (P0 to P3) holds slot
+``2p`` (its slot A) and slot ``2p+1`` (its slot B). The pair ``(j-1, j)`` is
+decoded by the partition that holds ``B(j)``. Its 64 codewords have their row
+half in the slot of ``B(j)``, the row slot, and their column half in the slot
+of ``B(j-1)``, the column slot.
+
+=================  =========  ==================  ===============================
+pair               phase      row slot            column slot
+=================  =========  ==================  ===============================
+local, ``j`` odd   L          slot B of ``p``     slot A of ``p``
+cross, ``j`` even  X          slot A of ``p``     slot B of ``p-1``, over the ring
+=================  =========  ==================  ===============================
+
+P0 takes its cross column half from P3 over the wrap link. Within a phase no
+two codewords share a position, so all four partitions decode at once and the
+order of codewords within a phase does not affect the result.
+
+Slot states
+~~~~~~~~~~~
+
+The window sequencer in the top keeps a state for each slot: ``EMPTY``,
+``CONST`` (the block ``B(0)``) or ``DATA`` (a channel block), and the pointer
+``next_slot``, the slot that the next load fills. A window pass is a phase L
+followed by a phase X. Phases are numbered by a 2-bit position:
+
+========  ======  =========================================
+position  phase   load
+========  ======  =========================================
+0         L       the next block, an odd slot
+1         X       none
+2         L       none
+3         X       the next block, an even slot
+========  ======  =========================================
+
+So exactly one block is loaded per pass, odd blocks in phase L and even blocks
+in phase X, and every block is decoded in the same sequence of phases.
+
+In a phase, partition ``p`` decodes its pair when all of these hold:
+
+* the row slot and the column slot are not ``EMPTY``,
+* the row slot is not ``next_slot`` (that pair joins the newest and the oldest
+  block, or reads the slot that is being loaded),
+* in a load phase, the column slot is not ``next_slot``.
+
+The row half is written back only when the row slot is ``DATA``, and the
+column half only when the column slot is ``DATA``. A pair's two codewords
+always have equal enables in the base revision.
+
+Load and drain
+~~~~~~~~~~~~~~
+
+In a load phase the slot ``next_slot`` is first drained and then reloaded:
+
+* If the slot is ``DATA``, its hard decisions are drained to the output
+  buffer and later sent on ``hd_``. ``CONST`` and ``EMPTY`` slots are never
+  drained.
+* It is then loaded with the next channel block (``DATA``), with ``B(0)``
+  (``CONST``, every value ``4'b0111``, hard decision 0 and magnitude 7), or,
+  during a flush, left ``EMPTY`` without writes.
+* ``next_slot`` advances by one.
+
+The drain reads 64 words of signs, four tiles a cycle, and the load writes two
+tiles a cycle behind it, so both finish within the phase.
+
+Start-up
+~~~~~~~~
+
+After reset every slot is ``EMPTY``, ``next_slot`` is 0 and the sequencer
+starts at position 3. Its first phase loads ``B(0)`` into slot 0 as ``CONST``
+and decodes nothing, and the first channel block follows into slot 1 at
+position 0. The pair ``(0, 1)`` is then decoded like any other, with the
+column half's writeback disabled.
+
+Stalls
+~~~~~~
+
+A load phase starts only when its load can be done: a complete channel block
+is buffered (or ``B(0)`` or an empty block is due), and, when the slot holds
+``DATA``, an output buffer is free. Other phases start as soon as the previous
+phase has ended. A gap in ``llr_`` traffic or back-pressure on ``hd_`` stalls
+the window at a load phase, and every block sees the same phases, so the
+results never depend on timing.
+
+Flush
+~~~~~
+
+A flush, requested through the APB ``CONTROL`` register, releases the last
+blocks of a stream. While it is pending:
+
+* a block that the intake has started is completed and decoded as usual, and
+  no further block is accepted,
+* a load phase with no complete block buffered loads an empty block,
+* once the window holds no ``DATA`` slot, the sequencer returns to its
+  start-up state (all slots ``EMPTY``, ``next_slot`` 0, position 3), the flush
+  ends and the intake accepts the next stream, which starts again from a
+  fresh ``B(0)``.
+
+A flush while the window holds no ``DATA`` slot restarts the sequencer at
+once.
+
+Phase timing
+~~~~~~~~~~~~
+
+A phase lasts ``PHASE_CYCLES`` = 148 cycles from its first read to the first
+read of the next phase, when no load stalls it. Its 32 codeword pairs are read
+four cycles each, so the last pair's reads end 128 cycles after the first. The
+read-to-writeback latency ``L``, from a pair's first read to its last masked
+write, is at most 20 cycles, and every write of a phase lands before the next
+phase's first read. A pass is therefore 296 cycles, within the bound
+``2 x (124 + L) + T <= 300``, where ``T`` is the sequencer's turn-around per
+pass. The bench measures the steady-state figure as ``cycles_per_block``.
+
+Memory layout
+-------------
+
+A block is 4,096 values in four banks, each a two-port 64x64 SRAM
+(``stc_sram_2p64x64``). A 64-bit word holds a 4 by 4 tile. Tile ``(R, C)``
+covers rows ``4R`` to ``4R+3`` and columns ``4C`` to ``4C+3``. It is stored in
+bank ``(R + C) mod 4`` at address ``4R + floor(C / 4)``. Within a word the
+value of row ``4R + a`` and column ``4C + b`` is at bits ``16a + 4b + 3`` to
+``16a + 4b``.
+
+Pair reader
+~~~~~~~~~~~
+
+Codewords are read in pairs, rows ``2i`` and ``2i+1`` of the row slot with
+columns ``2i`` and ``2i+1`` of the column slot, for ``i`` = 0 to 31 in order.
+A pair takes four cycles, ``k`` = 0 to 3:
+
+* in the row slot, tiles ``(floor(i/2), 4k)`` to ``(floor(i/2), 4k+3)``, one
+  from each bank, give quarter ``k`` of the row halves (positions ``64 + 16k``
+  to ``64 + 16k + 15``) of both codewords,
+* in the column slot, tiles ``(4k, floor(i/2))`` to ``(4k+3, floor(i/2))``
+  give quarter ``k`` of the column halves (positions ``16k`` to ``16k + 15``).
+
+Each tile gives eight useful values, so each slot delivers 32 values (128
+bits) a cycle, and a pair streams at one codeword every two cycles.
+
+Writeback writes the same tiles in the same order, with a write mask on the
+pair's 32 bits in each tile. The other two rows or columns of a tile belong to
+the neighbouring pair, which is read four cycles later and written four cycles
+later, and the mask keeps them. Writes trail reads by ``W = L - 4`` cycles, and
+``W mod 4`` must not be 0, so that no cycle reads and writes one address.
+
+Drain and load order
+~~~~~~~~~~~~~~~~~~~~
+
+The drain reads tiles in row order, four a cycle: beat ``4R + n`` (``R`` = 0
+to 15, ``n`` = 0 to 3) holds the 64 signs of tiles ``(R, 4n)`` to
+``(R, 4n+3)``, tile ``(R, 4n+q)`` at bits ``16q + 4a + b`` for its row ``a`` and
+column ``b``. The load writes two tiles a cycle: beat ``8R + c`` (``c`` = 0 to
+7) holds tile ``(R, 2c)`` in bits 63 to 0 and tile ``(R, 2c+1)`` in bits 127 to
+64, each in the word format above.
+
+Partition
+---------
+
+Each partition ``stc_partition`` holds slot A and slot B in eight
+``stc_sram_2p64x64`` and one component decoder.
+
+==========================  ===================================================
+unit                        function
+==========================  ===================================================
+tile banks                  slot A and slot B, with the read select, the write
+                            mask and the write enable beside each macro
+pair reader and writer      bank addresses with the skew, the 128-bit read
+                            streams, the writeback masks
+front end                   syndrome, parity and least reliable positions of
+                            both codewords of a pair as their quarters arrive
+list stage                  the test patterns, their corrections and metrics,
+                            best pattern and competitors
+extrinsic stage             per-position reliability, new value and flips
+ring ports                  registered 128-bit read and writeback links to the
+                            previous and the next partition
+load and drain              writes channel tiles from the top, reads the signs
+                            of the slot being drained
+sequencer                   pair and cycle counters from the phase command and
+                            the 2-bit partition index
+==========================  ===================================================
+
+The local path goes through the same send and receive registers as the ring,
+so phases L and X have equal timing. In phase X a partition reads its slot B
+by columns for the next partition and writes back what the next partition
+returns.
+
+Each write path carries one enable per codeword, held in two separate enable
+registers that synthesis keeps. Each macro's 64 mask bits are built from its
+16 value positions, each ANDed with the enable of the codeword that owns the
+position. The ECO changes only the inputs of these enable registers.
+
+Latency
+~~~~~~~
+
+The pipeline below is for ``LIST_SIZE`` 8, with about 14 gate levels a cycle.
+
+=======================================================  =======
+step                                                      cycles
+=======================================================  =======
+address to SRAM, SRAM to read-select (send) register      2
+ring hop to the receive register                          1
+last of four quarters                                     3
+front end: search of each quarter, then merge             2
+list stage, extrinsic stage, second codeword behind       6
+ring hop back, from the extrinsic stage's send register   1
+four masked tile writes                                   4
+total ``L``                                               19
+=======================================================  =======
+
+Top
+---
+
+===================  ==========================================================
+unit                 function
+===================  ==========================================================
+LLR intake           the ``llr_`` handshake into a ping-pong of two blocks in
+                     four ``stc_sram_1p128x64``, two per block
+load engine          reads a block four rows at a time and emits two tiles a
+                     cycle onto the load bus of the target partition, and
+                     ``B(0)`` at start-up
+window sequencer     phase commands, slot states, stalls, flush, start-up
+drain collector      takes signs from the draining partition, turns tiles into
+                     rows, and fills a ping-pong of two ``stc_sram_1p128x64``
+                     from which ``hd_`` is sent
+counters             corrected bits per partition and in total, on ``clk``
+APB block            registers on ``pclk`` with a request and acknowledge
+                     handshake to ``clk``
+ring wrap link       P3's ring ports to P0's, one cycle register to register
+===================  ==========================================================
+
+Clocks and resets
+-----------------
+
+``clk`` runs the datapath, the SRAMs, both buffers and the counters.
+``pclk`` runs only the APB registers and is asynchronous to ``clk``.
+
+Each reset is synchronized in its own domain for both assertion and release
+by a ``stc_reset_sync`` of two registers. The synchronized level resets the
+logic of that domain synchronously and also gates the ready or valid output of
+its port (``llr_ready`` and ``hd_valid`` on ``clk``, ``apb_pready`` on
+``pclk``), so that a port and the logic behind it enter and leave reset on the
+same clock edge and no port output changes between edges. The partitions'
+``rst_n`` comes from a register in the top, one cycle after the synchronized
+level.
+
+The core side of the APB handshake (its request synchronizer and acknowledge
+register) is reset by ``presetn`` synchronized into ``clk``, not by
+``rst_n``. An access that reaches the core while the core is in reset is
+acknowledged without effect and ends with ``apb_pslverr``, and a read then
+returns 0.
+
+Test
+----
+
+Scan registers replace all functional registers after synthesis and are
+stitched by placement. Each partition has eight ``clk`` chains. At the top,
+chain ``i`` (0 to 7) runs through chain ``i`` of P0 to P3 and a share of the
+top's ``clk`` registers, and chain 8 holds the ``pclk`` registers. ``scan_en``
+opens every clock gate, and each ``stc_sram_2p64x64`` holds its read enable
+low while ``scan_en`` is high, so that shifting never makes a macro read and
+write one address in one cycle.
+
+Partition ports
+---------------
+
+Every partition port is driven by a register or captured in a register at the
+boundary. ``ctrl_`` fields are sampled in the cycle of their start pulse.
+
+=========================  ====  =====  =========================================================
+port                       dir   width  function
+=========================  ====  =====  =========================================================
+``clk``                    in    1      core clock
+``rst_n``                  in    1      synchronous reset, active low, from a register in the top
+``ctrl_index``             in    2      partition number, tied in the top
+``ctrl_phase_start``       in    1      one-cycle pulse that starts a phase
+``ctrl_phase_x``           in    1      0 for phase L, 1 for phase X
+``ctrl_pair_en``           in    4      bit ``q``: partition ``q`` decodes its pair in this phase
+``ctrl_slot_wen``          in    8      bit ``s``: slot ``s`` holds ``DATA`` and may be written back
+``ctrl_load_start``        in    1      one-cycle pulse, with ``ctrl_phase_start``: a load phase
+``ctrl_load_slot``         in    3      the slot that is drained and loaded
+``ctrl_load_mode``         in    2      0: left empty, 1: tiles from the load bus, 2: ``B(0)``
+``ctrl_drain_en``          in    1      drain the slot's signs before loading
+``load_valid``             in    1      a load beat, counted from the load start
+``load_data``              in    128    two tiles, in the load order
+``drain_valid``            out   1      a drain beat
+``drain_data``             out   64     signs of four tiles, in the drain order
+``stat_valid``             out   1      a decoded codeword's flips are reported
+``stat_flips``             out   3      flips of the codeword at written positions
+``ring_prev_rd_valid``     in    1      column-half quarter from the previous partition
+``ring_prev_rd_data``      in    128    codeword A in bits 63 to 0, codeword B in 127 to 64
+``ring_prev_wb_valid``     out   1      new column-half quarter to the previous partition
+``ring_prev_wb_data``      out   128    codeword A in bits 63 to 0, codeword B in 127 to 64
+``ring_prev_wb_en``        out   2      write enable of codeword A (bit 0) and B (bit 1)
+``ring_next_rd_valid``     out   1      column-half quarter read for the next partition
+``ring_next_rd_data``      out   128    as ``ring_prev_rd_data``
+``ring_next_wb_valid``     in    1      new column-half quarter from the next partition
+``ring_next_wb_data``      in    128    as ``ring_prev_wb_data``
+``ring_next_wb_en``        in    2      as ``ring_prev_wb_en``
+``scan_en``                in    1      scan shift enable
+``scan_in``                in    8      scan chain inputs
+``scan_out``               out   8      scan chain outputs, tied low in the RTL
+=========================  ====  =====  =========================================================
+
+In a quarter, value ``n`` (bits ``4n+3`` to ``4n`` of the codeword's 64 bits)
+is position ``16k + n`` of the column half, or ``64 + 16k + n`` of the row
+half, for quarter ``k``. Codeword A is the pair's even row or column, B the
+odd one.
+
+The first read of a phase is issued in the cycle after ``ctrl_phase_start``
+reaches the partition's sequencer, and pair ``i`` reads quarter ``k`` in cycle
+``4i + k`` after it. The decoder's output register, which is also the ring
+send register for the column half, holds quarter ``k`` of a pair
+``DECODE_LATENCY`` = 11 cycles after its receive register held quarter ``k``.
+Every partition runs the same counters from the same pulse, so a partition
+writes what the next partition returns without a tag.
