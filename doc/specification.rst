@@ -330,6 +330,35 @@ four masked tile writes                                   4
 total ``L``                                               19
 =======================================================  =======
 
+Latency at LIST_SIZE 16
+~~~~~~~~~~~~~~~~~~~~~~~
+
+At ``LIST_SIZE`` 16 the list stage takes three cycles, and every other step is
+as above.
+
+=======================================================  =======
+step                                                      cycles
+=======================================================  =======
+address to SRAM, SRAM to read-select (send) register      2
+ring hop to the receive register                          1
+last of four quarters                                     3
+front end: search of each quarter, then merge             2
+list and extrinsic stages, second codeword behind         7
+ring hop back, from the extrinsic stage's send register   1
+four masked tile writes                                   4
+total ``L``                                               20
+=======================================================  =======
+
+``DECODE_LATENCY`` becomes 12 and the write trail ``W`` becomes 16. That is a
+multiple of 4, so the rule of section Pair reader is not met and
+``LIST_SIZE`` 16 is not usable as specified. This point is open. Under the
+tile map of section Memory layout, a write meets a read of the same address
+only at ``W = 4``, where pair ``i+1`` reads the tile row that pair ``i`` is
+writing, and ``W = 16`` meets none. Either the rule is narrowed to
+``W != 4``, or the write order is changed (for example by writing the quarters
+in a rotated order) so that a write never falls on the quarter being read.
+Until one of them is adopted, ``LIST_SIZE`` stays at 8.
+
 Top
 ---
 
@@ -436,3 +465,281 @@ send register for the column half, holds quarter ``k`` of a pair
 ``DECODE_LATENCY`` = 11 cycles after its receive register held quarter ``k``.
 Every partition runs the same counters from the same pulse, so a partition
 writes what the next partition returns without a tag.
+
+Sizes and budgets
+-----------------
+
+The sizes below are estimates at ``LIST_SIZE`` 8, and the first synthesis
+replaces them. The list size moves the partition's size more than anything
+else (4 to 16 are accepted), while the throughput does not depend on it.
+
+=================================================  =============================
+item                                               figure
+=================================================  =============================
+cells in a partition                               27,000
+cells in the top's own logic                       14,000
+unique cells                                       41,000
+placed cells, four partitions and the top          122,000
+``stc_sram_2p64x64`` (fakeregfile_64x64)           8 a partition, 32 in all,
+                                                   8.36 x 28.0 um each
+``stc_sram_1p128x64`` (fakeram7_128x64)            4 in the LLR intake, 2 in the
+                                                   drain collector, 16.72 x 21.6
+                                                   um each
+=================================================  =============================
+
+Both SRAMs come with abstract views and a typical-only Liberty. Their read and
+write stages are budgeted with the typical figures derated by 10%, so every
+SRAM timing figure is an estimate until a slow-corner model exists.
+
+Pass
+~~~~
+
+A phase occupies ``124 + L`` cycles from its first read to its last write,
+because the last of its 32 pairs starts reading 124 cycles after the first.
+Whatever remains of the pass is the sequencer's turn-around ``T``, and the
+bound is ``2 x (124 + L) + T <= 300``.
+
+=====================================  =============  ==============
+quantity                               ``LIST_SIZE``  ``LIST_SIZE``
+                                       8              16
+=====================================  =============  ==============
+``L``                                  19             20
+write trail ``W = L - 4``              15             16
+``DECODE_LATENCY``                     11             12
+phase in use, ``124 + L``              143            144
+pass at ``PHASE_CYCLES`` = 148         296            296
+``T`` in that pass                     10             8
+largest ``T`` within 300 cycles        14             12
+=====================================  =============  ==============
+
+The slice therefore carries one block of 3,584 payload bits every 296 cycles,
+13.62 Gb/s at 1.125 GHz, against 13.44 Gb/s at the limit of 300 cycles. The
+``+test=workload`` run reports ``cycles_per_block``, which must not exceed 300
+and is 296 when no load stalls the window.
+
+Drain and load
+~~~~~~~~~~~~~~
+
+In a load phase the drain takes 64 cycles and the load 128, so both end within
+the 148 cycles of the phase. The load must start at least one cycle after the
+drain. Started in the same cycle, its first beat writes tiles (0, 0) and
+(0, 1) in the cycle in which the drain reads them. With any later start no
+word is written in the cycle of its read, and none is written before it has
+been drained.
+
+Floorplan
+---------
+
+The slice is an L, and the notch in its north-east corner holds the outer
+decoder's deinterleaver, which is not part of the slice.
+
+=====================================  ==========================================
+region                                 contents
+=====================================  ==========================================
+long arm, along the south edge         P0 to P3 from west to east in ring order,
+                                       with channels of at most 10 um between
+                                       them
+short arm, rising at the west end      the top's logic, the four intake SRAMs on
+                                       the west edge, the two output SRAMs at
+                                       the inner corner
+=====================================  ==========================================
+
+With the first partition size, the long arm is 4 x 95 + 3 x 10 = 410 um long.
+The short arm is sized from the top's synthesis, and the outline of the slice
+is fixed at RTL freeze.
+
+Slice pins
+~~~~~~~~~~
+
+==============================================================  ============================
+ports                                                           edge
+==============================================================  ============================
+``llr_``                                                        west
+``hd_``                                                         inner edges of the notch,
+                                                                near the inner corner
+``apb_``, ``clk``, ``rst_n``, ``pclk``, ``presetn``, ``scan_``  south
+==============================================================  ============================
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+A partition is about 95 um wide and 120 um high. This gives 50% utilization,
+counted as standard-cell and macro area over the core area, and the outline is
+resized after the first synthesis.
+
+=====================================  =============================
+item                                   area
+=====================================  =============================
+outline, 95 x 120 um                   11,400 um\ :sup:`2`
+cells and macros at 50%                5,700 um\ :sup:`2`
+eight fakeregfile_64x64                1,873 um\ :sup:`2`
+left for 27,000 cells                  3,827 um\ :sup:`2`, 0.142 um\ :sup:`2`
+                                       a cell
+=====================================  =============================
+
+Slot A's four SRAMs stand in a row along the north edge and slot B's along the
+south edge. Every signal pin of fakeregfile_64x64 is on one edge on M4, and M4
+is blocked over the macro, so the macros are placed in facing pairs. The left
+macro of a pair is mirrored (MY) and the right one is in R0, so that their pins
+face each other across a logic gap of about 20 um. That gap holds the read
+select, the write mask and the write enable of both macros. A row then takes
+4 x 8.36 + 2 x 20 = 73.4 um of the 95 um width, and the decoder fills the band
+of about 64 um between the rows.
+
+=========  =====================================  =============================
+edge       ports                                  note
+=========  =====================================  =============================
+west       ``ring_prev_``                         M4, 260 pins
+east       ``ring_next_``                         M4, 260 pins, at the heights
+                                                  of the west pins
+north      ``load_``, ``drain_``, ``ctrl_``,      221 pins
+           ``stat_``
+south      ``clk``, ``rst_n``, ``scan_``
+=========  =====================================  =============================
+
+Because the ring pins of neighbouring partitions stand at the same heights, a
+hop is a straight M4 wire across the channel.
+
+Top routing
+~~~~~~~~~~~
+
+Partitions route M1 to M5, so the top has M6 and M7 over them. The top routes
+the load bus, the drain bus and the ring wrap link there, with repeaters
+placed in the channels. The wrap link joins P3's east ring pins to P0's west
+ring pins, about 410 um along the arm, in one cycle from register to register.
+Its delay is estimated at about 520 ps, and the top's timing after placement
+confirms it.
+
+Power
+-----
+
+=========  ===============================================  ==============
+level      grid                                             supply pins
+=========  ===============================================  ==============
+partition  M1 and M2 rails on the cell rows, M5 straps      M5 straps
+           that also cross the SRAMs and meet their M4
+           supply pins
+top        M6 and M7 straps, joined to each partition's     M7
+           M5 straps by a macro grid, and the top's own
+           rows and SRAMs supplied as in a partition
+=========  ===============================================  ==============
+
+A cell in a partition sees the top's drop at the partition's supply pins plus
+the partition's own drop, so the limit of 2% per rail is shared between the
+levels.
+
+=================================================================  =====  =========
+share                                                              limit  at 0.63 V
+=================================================================  =====  =========
+partition, from its M5 supply pins to any cell or SRAM             0.5%   3.15 mV
+top, from its M7 supply pins to the partitions and its own cells   1.5%   9.45 mV
+sum, per rail                                                      2%     12.6 mV
+=================================================================  =====  =========
+
+The static analysis takes the standard cells' power from the activity of the
+``+test=workload`` run and the SRAMs' from the fixed figures below.
+
+==========================  ==============================================
+load                        power for analysis
+==========================  ==============================================
+fakeregfile_64x64           2.0 mW each, 16 mW a partition
+fakeram7_128x64             2.5 mW each, 15 mW in the top
+a partition, at the top     16 mW of SRAM plus the partition's logic power,
+                            drawn at its M5 supply pins
+==========================  ==============================================
+
+The top's analysis must fail if any partition carries no load. Without a
+power entry for ``stc_partition``, the top computes its drop as though the
+partitions drew nothing and meets its 1.5% share only on paper.
+
+Reset lengths
+-------------
+
+The minimum lengths in the interface description (section Resets) keep each
+reset low until every register behind it has taken a reset edge. Edges are
+counted from the first edge that samples the reset low.
+
+============  ============================================================
+``clk`` edge  registers that take the reset of ``rst_n``
+============  ============================================================
+1             first stage of the core reset synchronizer
+2             second stage, whose level now gates ``llr_ready`` and
+              ``hd_valid``
+3             the top's registers and the partitions' reset register
+4             the partitions' registers
+============  ============================================================
+
+This gives 4 ``clk``. If ``rst_n`` falls in the setup window of edge 1, the
+first stage can resolve either way and the sequence can start one edge later.
+The whole pulse then moves through the same registers one edge later, so every
+register still takes at least three reset edges.
+
+A register behind a closed clock gate takes no reset edge. A register with a
+reset must therefore be clocked directly, or sit behind a gate that is open
+while its domain is in reset.
+
+=============  ===========================================================
+``pclk`` edge  registers that take the reset of ``presetn``
+=============  ===========================================================
+1              first stage of the APB reset synchronizer
+2              second stage, whose level now gates ``apb_pready``
+3              the APB registers, among them the request register of the
+               handshake
+=============  ===========================================================
+
+The core side of the handshake has its own two-stage synchronizer on ``clk``,
+which enters reset within three ``clk`` edges (about 2.7 ns), well inside the
+first ``pclk`` cycle. It also leaves reset about two ``clk`` cycles after
+``presetn`` rises, long before the ``pclk`` side. ``presetn`` must therefore
+stay low past edge 3, so that the request register is clear before the core
+samples it again. Otherwise the core takes a pending request a second time and
+performs a write twice. One more ``pclk`` cycle covers a first sample that
+resolves one edge late, which gives 4 ``pclk``.
+
+When both resets are asserted together, each must meet its own length.
+
+Scan and test
+-------------
+
+Scan insertion and the chains are given in section Test. The slice is timed in
+two modes.
+
+=========  ==========  ==========  ===========
+mode       ``clk``     ``pclk``    ``scan_en``
+=========  ==========  ==========  ===========
+func       888.9 ps    10 ns       0
+shift      10 ns       10 ns       1
+=========  ==========  ==========  ===========
+
+Sign-off holds ``scan_en`` by case analysis in each mode. The flow's own
+constraints leave it free with an input delay instead. OpenSTA passes no clock
+edge through an ICG whose SE is held at 1, so with the shift value applied,
+every register behind a clock gate is untimed and repair misses its shift
+paths. Note that ``check_setup -no_clock`` does not list such a register,
+because the clock still reaches its pin and only its paths disappear. To find
+one, you count the timing paths that end on each register's data and scan
+inputs.
+
+The same gap remains in sign-off. In shift every gated register is untimed,
+and in func ``scan_en`` = 0 disables every scan input. A hold violation on the
+scan input between two gated registers, after routing or an ECO, therefore
+passes both modes. The shift timing script closes the gap. It reads each final
+routed database, ECO included, with its extracted parasitics, times shift at
+SS and FF with ``scan_en`` free, and fails on any setup or hold violation or
+on any scan register whose scan input has no timed path. The script is built
+with the routed flow.
+
+In shift the read enable of every ``stc_sram_2p64x64`` is held low (section
+Test), but the write port still writes shift data, so the contents of every
+macro are undefined after a shift.
+
+=======================  ===============================  =====================================
+check                    runs on                          fails on
+=======================  ===============================  =====================================
+scan shift simulation    each level's netlist after scan  a chain that does not return its
+                         stitching                        pattern, or a collision flag from an
+                                                          SRAM model
+shift timing script      each final routed database,      a violation at SS or FF, or a scan
+                         ECO included                     input without a timed path
+sign-off, shift mode     each level                       its own limits
+=======================  ===============================  =====================================

@@ -1,0 +1,213 @@
+Design review
+=============
+
+The architecture of the staircase decoder slice was reviewed against its
+requirements before design work began. Concrete cases were worked through the
+plan step by step and its budgets were recomputed, and every fault below is
+shown by a case that fails under the plan as first written. Each fix is now
+part of the specification or the interface description, which are cited by
+section.
+
+Severity is high when results are wrong or lost in normal operation, and
+medium when they are wrong in a special case (start-up, a reset, scan) or when
+a fault can pass sign-off unseen.
+
+None of the tests and runs below has been made yet, so every cover is marked
+planned. When a cover has run, replace that mark with its result. If later work
+changes the architecture, it is reviewed the same way and its cases are added
+here.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - ``B(0)`` is never sent, so the first channel block has no partner in
+       the window and pair (0, 1) is skipped in every pass. Five errors in one
+       column of that block, one in each of five rows, are never corrected,
+       after every reset.
+     - medium
+     - At start-up the sequencer loads ``B(0)`` as a ``CONST`` slot with its
+       writeback disabled, and only ``DATA`` slots are drained (specification,
+       sections Start-up and Load and drain).
+     - ``+test=r1_column``, which checks the first ``hd_`` block. RTL
+       assertion that no ``hd_`` block comes from an ``EMPTY`` or ``CONST``
+       slot. Planned.
+   * - R2
+     - A finite stream ends and ``llr_valid`` stays low. Every load phase
+       then waits for a block that never comes, so the last eight blocks never
+       reach ``hd_``.
+     - medium
+     - ``CONTROL.FLUSH`` makes load phases load empty slots until no ``DATA``
+       slot remains, while an ordinary gap still stalls the window
+       (specification, section Flush).
+     - ``+test=two_streams``, in which each stream ends with a flush and
+       every block is checked. ``+test=gaps +seed=2``, whose random ``llr_``
+       gaps without a flush must give the gap-free output. Planned.
+   * - R3
+     - With the corrected-bit counters on ``pclk``, the four partitions flip
+       up to eight hard decisions a ``clk`` cycle while one handshake to
+       ``pclk`` takes about 25 ns (28 ``clk`` cycles). Most flips of a
+       sustained run are lost.
+     - high
+     - The counters, per partition and in total, count on ``clk`` in the top,
+       wrap at 32 bits and are cleared by ``rst_n`` alone. A read takes a
+       snapshot on ``clk`` that crosses by the handshake (interface
+       description, section Counters).
+     - ``+test=stalls +seed=1`` and ``+test=apb_traffic +seed=3`` compare
+       every counter read with the model at its snapshot.
+       ``+test=reset_apb +seed=5`` checks that ``presetn`` alone leaves the
+       counters unchanged. Planned.
+   * - R4
+     - ``rst_n`` asserts just after the core performs an APB write. If
+       ``pclk`` misses the short acknowledge, the request is still pending
+       after the reset and the write is performed twice. An access while
+       ``rst_n`` is held low is never acknowledged, so ``apb_pready`` stays
+       low and the bus hangs.
+     - medium
+     - The core side of the handshake is reset by ``presetn`` synchronized
+       into ``clk``, not by ``rst_n``. An access that reaches the core in
+       reset ends with ``apb_pslverr`` and reads 0 (specification, section
+       Clocks and resets).
+     - ``+test=sweep_core +seed=6`` asserts ``rst_n`` in every ``clk`` cycle
+       of an APB write and read, and ``+test=sweep_apb +seed=7`` asserts
+       ``presetn`` in every ``pclk`` cycle. Both check that each access
+       completes once with its specified outcome. The interface description
+       does not yet bound the wait states while ``rst_n`` is held low, so
+       that check is open. Planned.
+   * - R5
+     - ``rst_n`` asserts asynchronously while the registers reset
+       synchronously. ``llr_ready`` is still 1 at the next edge, at which the
+       intake resets, so the demapper counts a beat that is dropped. ``hd_``
+       and APB fail in the same way.
+     - medium
+     - ``llr_ready``, ``hd_valid`` and ``apb_pready`` are gated by the
+       synchronized reset level of their domain, which also resets the logic
+       behind them. A port and its logic enter reset at the same edge
+       (specification, section Clocks and resets).
+     - ``+test=reset_core +seed=4`` and ``+test=reset_apb +seed=5`` assert
+       each reset alone at random points in traffic, and the testbench checks
+       that no transfer completes after its port is gated. Planned.
+   * - R6
+     - A flow that holds ``scan_en`` at 1 for shift times no register behind
+       a clock gate, because OpenSTA passes no clock edge through an ICG whose
+       SE is held at 1. A hold violation from an ungated to a gated register
+       in the chain is never repaired and fails sign-off's shift mode at FF.
+     - medium
+     - The flow's constraints leave ``scan_en`` free with an input delay, so
+       repair sees the paths of both modes. Only sign-off holds it, at 0 in
+       func and 1 in shift (specification, section Scan and test).
+     - The flow's ``check_setup -no_clock``, and a count of the register data
+       and scan inputs that no timing path reaches, which must be zero. The
+       count is needed because ``check_setup -no_clock`` does not list a
+       register behind a gate that case analysis holds open. Sign-off hold in
+       shift at FF. Planned.
+   * - R7
+     - If both codewords' write enables come from the pair's valid, synthesis
+       merges them and folds each macro's 64 mask bits into four terms. The
+       ECO must then rebuild about 12 mask gates per macro, with their hold
+       buffers and the condition logic, which comes to 130 to 150 instances.
+       Legalizing these in the pin gaps moves enough cells to exceed the
+       limit of 200.
+     - medium
+     - Each write path keeps two enable registers, which synthesis and repair
+       preserve. Each macro's mask is built from its 16 value positions, each
+       ANDed with the enable of the codeword that owns it. The ECO changes
+       only the inputs of the enable registers (specification, section
+       Partition).
+     - The R7 structure check on the synthesized and the placed partition
+       (16 distinct drivers of each macro's write mask, two enable registers
+       per write path). The ECO run's count of added and moved instances per
+       partition, against 200. Planned.
+   * - R8
+     - In shift, the SRAM enables and addresses carry shift data, so a macro
+       reads and writes one address in the same cycle about once in 256
+       cycles. Across the 32 macros this happens hundreds of times per chain
+       load, and the SRAM models flag it.
+     - medium
+     - Each ``stc_sram_2p64x64`` holds its read enable low while ``scan_en``
+       is high (specification, section Test).
+     - The scan shift simulation through every chain, with the models'
+       collision check on. Planned.
+   * - R9
+     - Merging 32 new magnitudes into the three least reliable positions
+       takes about 23 gate levels (900 to 1,000 ps in LVT at SS) against
+       about 715 ps of cycle. The extrinsic stage takes about 18. If you only
+       add cycles, ``L`` becomes 20 at ``LIST_SIZE`` 8 and 21 at 16, and the
+       pass becomes 302 cycles at 16.
+     - medium
+     - The front end takes two cycles, and the list and extrinsic stages two
+       each (the list three at ``LIST_SIZE`` 16). The first write beat goes
+       from the extrinsic stage straight into the ring send register. ``L``
+       is 19 at ``LIST_SIZE`` 8 and 20 at 16, and the pass is 296 cycles
+       (specification, sections Latency and Sizes and budgets). At 16 the
+       write trail breaks the rule of section Pair reader, which is open.
+     - RTL assertions that a pair's first read to its last masked write takes
+       at most 20 cycles and that no read comes before the previous phase's
+       last write. ``+test=workload`` reports ``cycles_per_block``, at most
+       300. Placed timing at SS with OCV, at the ``LIST_SIZE`` finally set.
+       Planned.
+
+Further cases
+-------------
+
+These cases also fail under the plan as first written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - Sign-off holds ``scan_en`` at 1 in shift, so no register behind a
+       clock gate is timed there, and in func ``scan_en`` = 0 disables every
+       scan input. A hold violation on the scan input between two gated
+       registers, from routing or an ECO, passes both modes.
+     - medium
+     - A shift timing script reads each final routed database, ECO included,
+       with extracted parasitics. It times shift at SS and FF with
+       ``scan_en`` free, and fails on any violation or on a scan register
+       whose scan input has no timed path (specification, section Scan and
+       test).
+     - That script, planned with the routed flow.
+   * - C2
+     - After a flush the sequencer would carry on from its last state, so the
+       next stream starts without ``B(0)`` and its first block is skipped as
+       in R1.
+     - medium
+     - When the flush ends, the sequencer returns to its start-up state and
+       loads a fresh ``B(0)`` (specification, section Flush).
+     - ``+test=two_streams`` and the reference model. Planned.
+   * - C3
+     - With reset assertion asynchronous, the gated ``llr_ready``,
+       ``hd_valid`` and ``apb_pready`` can fall at any point in a cycle,
+       including inside the setup window of the neighbouring block, which
+       can then take a beat in part of its logic and miss it in the rest.
+     - medium
+     - Each reset is synchronized for assertion as well as release, and the
+       ports are gated from that level, so they change only after a clock
+       edge of their domain (specification, section Clocks and resets).
+     - ``+test=reset_core +seed=4``, ``+test=reset_apb +seed=5`` and
+       ``+test=reset_both +seed=8``. Planned.
+   * - C4
+     - The top's IR-drop analysis has no load for the four partitions. It
+       computes the top's drop as though they drew nothing, so the 1.5% share
+       is met only on paper.
+     - medium
+     - ``stc_partition`` gets a power entry at the top: 16 mW of SRAM
+       (8 x 2.0 mW) plus its logic power from the sustained workload, drawn
+       at its M5 supply pins. The analysis fails if any partition has zero
+       load (specification, section Power).
+     - The top's sign-off power and drop checks. Not run yet, planned.
