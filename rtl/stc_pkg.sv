@@ -1,6 +1,9 @@
 // Staircase decoder constants
 package stc_pkg;
 
+  // decoder size, set from the first synthesis
+  localparam int LIST_SIZE = 4;
+
   // window timing
   localparam int PHASE_CYCLES   = 148;
   localparam int PAIRS          = 32;
