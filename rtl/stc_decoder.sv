@@ -22,24 +22,28 @@ module stc_decoder #(
   localparam int P = stc_dec_pkg::log2(LIST_SIZE);
   localparam int SLOTS = P + LIST_SIZE / 2;
 
-  // Stage numbers count cycles after an input quarter
+  // Stage numbers count cycles after an input quarter. The list stage reads the
+  // magnitudes up to stage LIST_STAGE + 1, and the output register loads in
+  // stage UPDATE_STAGE.
   localparam int LIST_STAGE = 5;
-  localparam int EXTRINSIC_STAGE = 9;
-  localparam int UPDATE_STAGE = EXTRINSIC_STAGE + 1;
+  localparam int MAGNITUDE_STAGE = LIST_STAGE + 1;
+  localparam int UPDATE_STAGE = 10;
 
-  // Delay the values read until their update
+  // Delay the values read, and only their signs after the list stage
 
-  logic [EXTRINSIC_STAGE:0]      delay_valid;
-  logic [EXTRINSIC_STAGE:0]      delay_first;
-  logic [UPDATE_STAGE:0][127:0]  delay_col;
-  logic [UPDATE_STAGE:0][127:0]  delay_row;
+  logic [UPDATE_STAGE:0]                     delay_valid;
+  logic [UPDATE_STAGE:0]                     delay_first;
+  logic [MAGNITUDE_STAGE:0][127:0]           delay_col;
+  logic [MAGNITUDE_STAGE:0][127:0]           delay_row;
+  logic [UPDATE_STAGE:MAGNITUDE_STAGE][31:0] delay_sign_col;
+  logic [UPDATE_STAGE:MAGNITUDE_STAGE][31:0] delay_sign_row;
 
   assign delay_valid[0] = in_valid;
   assign delay_first[0] = in_valid && in_first;
   assign delay_col[0] = in_col;
   assign delay_row[0] = in_row;
 
-  for (genvar s = 1; s <= EXTRINSIC_STAGE; s++) begin : g_control
+  for (genvar s = 1; s <= UPDATE_STAGE; s++) begin : g_control
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         delay_valid[s] <= 1'b0;
@@ -51,7 +55,9 @@ module stc_decoder #(
     end
   end
 
-  for (genvar s = 1; s <= UPDATE_STAGE; s++) begin : g_delay
+  // Store every other stage inverted, so that the library's flops, which have
+  // only a QN output, chain without inverters
+  for (genvar s = 1; s <= MAGNITUDE_STAGE; s++) begin : g_value
     logic         stage_gclk;
     logic [127:0] stage_col;
     logic [127:0] stage_row;
@@ -63,25 +69,39 @@ module stc_decoder #(
       .gclk    (stage_gclk)
     );
 
-    // Store every other stage inverted, so that the library's flops, which
-    // have only a QN output, chain without inverters
-    if (s % 2 == 0) begin : g_inverted
-      always_ff @(posedge stage_gclk) begin
-        stage_col <= ~delay_col[s-1];
-        stage_row <= ~delay_row[s-1];
-      end
-
-      assign delay_col[s] = ~stage_col;
-      assign delay_row[s] = ~stage_row;
-    end else begin : g_true
-      always_ff @(posedge stage_gclk) begin
-        stage_col <= delay_col[s-1];
-        stage_row <= delay_row[s-1];
-      end
-
-      assign delay_col[s] = stage_col;
-      assign delay_row[s] = stage_row;
+    always_ff @(posedge stage_gclk) begin
+      stage_col <= s % 2 == 0 ? ~delay_col[s-1] : delay_col[s-1];
+      stage_row <= s % 2 == 0 ? ~delay_row[s-1] : delay_row[s-1];
     end
+
+    assign delay_col[s] = s % 2 == 0 ? ~stage_col : stage_col;
+    assign delay_row[s] = s % 2 == 0 ? ~stage_row : stage_row;
+  end
+
+  for (genvar n = 0; n < 32; n++) begin : g_sign
+    assign delay_sign_col[MAGNITUDE_STAGE][n] = delay_col[MAGNITUDE_STAGE][4*n+3];
+    assign delay_sign_row[MAGNITUDE_STAGE][n] = delay_row[MAGNITUDE_STAGE][4*n+3];
+  end
+
+  for (genvar s = MAGNITUDE_STAGE + 1; s <= UPDATE_STAGE; s++) begin : g_sign_delay
+    logic        stage_gclk;
+    logic [31:0] stage_sign_col;
+    logic [31:0] stage_sign_row;
+
+    stc_clock_gate u_gate (
+      .clk     (clk),
+      .en      (delay_valid[s-1]),
+      .scan_en (scan_en),
+      .gclk    (stage_gclk)
+    );
+
+    always_ff @(posedge stage_gclk) begin
+      stage_sign_col <= s % 2 == 0 ? ~delay_sign_col[s-1] : delay_sign_col[s-1];
+      stage_sign_row <= s % 2 == 0 ? ~delay_sign_row[s-1] : delay_sign_row[s-1];
+    end
+
+    assign delay_sign_col[s] = s % 2 == 0 ? ~stage_sign_col : stage_sign_col;
+    assign delay_sign_row[s] = s % 2 == 0 ? ~stage_sign_row : stage_sign_row;
   end
 
   // Find the least reliable positions of codewords A and B
@@ -173,6 +193,7 @@ module stc_decoder #(
   logic                  list_valid;
   logic                  list_second;
   logic [SLOTS-1:0][6:0] slot_position;
+  logic [SLOTS-1:0][2:0] slot_magnitude;
   logic [SLOTS-1:0][3:0] slot_reliability;
   logic [SLOTS-1:0]      slot_flip;
 
@@ -192,6 +213,7 @@ module stc_decoder #(
     .out_valid        (list_valid),
     .out_second       (list_second),
     .slot_position    (slot_position),
+    .slot_magnitude   (slot_magnitude),
     .slot_reliability (slot_reliability),
     .slot_flip        (slot_flip)
   );
@@ -203,12 +225,13 @@ module stc_decoder #(
     .list_valid       (list_valid),
     .list_second      (list_second),
     .slot_position    (slot_position),
+    .slot_magnitude   (slot_magnitude),
     .slot_reliability (slot_reliability),
     .slot_flip        (slot_flip),
-    .in_valid         (delay_valid[EXTRINSIC_STAGE]),
-    .in_first         (delay_first[EXTRINSIC_STAGE]),
-    .value_col        (delay_col[UPDATE_STAGE]),
-    .value_row        (delay_row[UPDATE_STAGE]),
+    .in_valid         (delay_valid[UPDATE_STAGE]),
+    .in_first         (delay_first[UPDATE_STAGE]),
+    .in_sign_col      (delay_sign_col[UPDATE_STAGE]),
+    .in_sign_row      (delay_sign_row[UPDATE_STAGE]),
     .out_valid        (out_valid),
     .out_first        (out_first),
     .out_col          (out_col),

@@ -18,6 +18,7 @@ module stc_list_stage #(
   output logic                  out_valid,
   output logic                  out_second,
   output logic [SLOTS-1:0][6:0] slot_position,
+  output logic [SLOTS-1:0][2:0] slot_magnitude,
   output logic [SLOTS-1:0][3:0] slot_reliability,
   output logic [SLOTS-1:0]      slot_flip
 );
@@ -37,6 +38,7 @@ module stc_list_stage #(
   logic [UNITS-1:0][2:0]                 correction_magnitude;
   logic [SLOTS-1:0][LIST_SIZE-1:0]       member;
   logic [SLOTS-1:0][6:0]                 position;
+  logic [SLOTS-1:0][2:0]                 position_magnitude;
   logic [127:0][2:0]                     magnitude_by_syndrome;
 
   // Index the magnitudes by the syndrome that points at them
@@ -90,11 +92,13 @@ module stc_list_stage #(
   always_comb begin
     for (int b = 0; b < P; b++) begin
       position[b] = lrp_position[b];
+      position_magnitude[b] = lrp_magnitude[b];
       for (int t = 0; t < LIST_SIZE; t++)
         member[b][t] = t[b] ? 1'b1 : pattern_zero[t | (1 << b)];
     end
     for (int k = 0; k < UNITS; k++) begin
       position[P+k] = POSITION[unit_syndrome[k]];
+      position_magnitude[P+k] = correction_magnitude[k];
       for (int t = 0; t < LIST_SIZE; t++) begin
         automatic int other = t / 2;
         member[P+k][t] = t[0] == unit_odd[other]
@@ -116,6 +120,7 @@ module stc_list_stage #(
   logic [LIST_SIZE-1:0][4:0]         metric_flip_sum;
   logic [SLOTS-1:0][LIST_SIZE-1:0]   metric_member;
   logic [SLOTS-1:0][6:0]             metric_position;
+  logic [SLOTS-1:0][2:0]             metric_position_magnitude;
 
   stc_clock_gate u_metric_gate (
     .clk     (clk),
@@ -131,6 +136,7 @@ module stc_list_stage #(
     metric_flip_sum <= flip_sum;
     metric_member <= member;
     metric_position <= position;
+    metric_position_magnitude <= position_magnitude;
   end
 
   always_ff @(posedge clk) begin
@@ -189,6 +195,7 @@ module stc_list_stage #(
   logic [LIST_SIZE-1:0]              select_best;
   logic [SLOTS-1:0][LIST_SIZE-1:0]   select_member;
   logic [SLOTS-1:0][6:0]             select_position;
+  logic [SLOTS-1:0][2:0]             select_position_magnitude;
 
   stc_clock_gate u_select_gate (
     .clk     (clk),
@@ -204,6 +211,7 @@ module stc_list_stage #(
     select_best <= best;
     select_member <= metric_member;
     select_position <= metric_position;
+    select_position_magnitude <= metric_position_magnitude;
   end
 
   always_ff @(posedge clk) begin
@@ -279,6 +287,7 @@ module stc_list_stage #(
 
   assign slot_flip = in_best;
   assign slot_position = select_position;
+  assign slot_magnitude = select_position_magnitude;
   assign out_valid = select_valid;
   assign out_second = select_second;
 

@@ -2,7 +2,7 @@
 package stc_pkg;
 
   // decoder size, set from the first synthesis
-  localparam int LIST_SIZE = 4;
+  localparam int LIST_SIZE = 8;
 
   // window timing
   localparam int PHASE_CYCLES   = 148;

@@ -39,15 +39,15 @@ reliable positions, which makes pattern 0 invalid.
 
 Every stream ends with a flush, and the streams of a case follow each other
 without a reset. The expected results use the `LIST_SIZE` of the shared
-package, 4. The channel sends bit 0 as +1 and bit 1 as -1 with white
+package, 8. The channel sends bit 0 as +1 and bit 1 as -1 with white
 Gaussian noise for the given Eb/N0 at rate 7/8, and a value has the magnitude
 min(7, floor(|LLR| x scale)) of the LLR 2y/sigma^2.
 
 | case | blocks | seed | channel | channel BER | decoded BER | decoded BER, ECO | `CORR_TOTAL` | `CORR_TOTAL`, ECO |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- |
-| workload | 24 | 101 | Eb/N0 4.5 dB, scale 1.0 | 1.37e-02 | 4.65e-03 | 4.80e-03 | 2963 | 3026 |
+| workload | 24 | 101 | Eb/N0 4.5 dB, scale 1.0 | 1.37e-02 | 7.83e-04 | 8.44e-04 | 2013 | 2003 |
 | noiseless | 10 | 102 | Eb/N0 4.75 dB without noise, scale 0.5 (magnitude 5) | 0.00e+00 | 0.00e+00 | 0.00e+00 | 0 | 0 |
-| heavy | 12 | 103 | Eb/N0 3.0 dB, scale 1.0 | 2.92e-02 | 3.95e-02 | 3.96e-02 | 2617 | 2569 |
+| heavy | 12 | 103 | Eb/N0 3.0 dB, scale 1.0 | 2.92e-02 | 3.94e-02 | 3.99e-02 | 2770 | 2833 |
 | r1_column | 10 | 104 | Eb/N0 4.75 dB without noise, scale 0.5 (magnitude 5), and in B(1) the values of column 21 in rows 3, 17, 30, 44, 58 with wrong sign and magnitude 2 | 1.22e-04 | 0.00e+00 | 0.00e+00 | 5 | 5 |
-| saturation | 10 | 105 | B(5) and B(6) with every magnitude 0, the other blocks with every magnitude 7, and 6 wrong signs at random places in every block | 1.46e-03 | 0.00e+00 | 0.00e+00 | 60 | 60 |
-| two_streams | 9 + 10 | 106 | Eb/N0 5.0 dB, scale 1.0 | 8.81e-03 | 1.41e-04 | 1.41e-04 | 811 | 809 |
+| saturation | 10 | 105 | B(5) and B(6) with every magnitude 0, the other blocks with every magnitude 7, and 6 wrong signs at random places in every block | 1.46e-03 | 0.00e+00 | 0.00e+00 | 72 | 72 |
+| two_streams | 9 + 10 | 106 | Eb/N0 5.0 dB, scale 1.0 | 8.81e-03 | 1.41e-04 | 1.41e-04 | 771 | 769 |
