@@ -1,0 +1,96 @@
+# Staircase partition constraints
+
+set mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {func shift flow}} {
+    error "stc_partition.sdc: unknown mode $mode"
+}
+
+source /opt/signoff/sdc.tcl
+
+# Core clock
+set clk_period 888.9
+if {$mode eq "shift"} {
+    set clk_period 10000.0
+}
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 25.0 [get_clocks clk]
+set_clock_uncertainty -hold 10.0 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The register file has only a typical view, so its own arcs carry 10% each way
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_64x64]
+
+# Hold scan_en in the sign-off modes; the flow leaves it free so that
+# both functional and shift paths are timed and repaired
+if {$mode eq "func"} {
+    # Functional mode: every clock gate follows its enable and every flop its D input
+    set_case_analysis 0 [get_ports scan_en]
+}
+if {$mode eq "shift"} {
+    # Shift mode: every clock gate is open and every flop takes its scan input
+    set_case_analysis 1 [get_ports scan_en]
+}
+
+# Port drivers and loads
+set_load 8.0 [all_outputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+
+# Leave the clock port undriven while timing views are written, because
+# write_timing_model would add the driver's delay to every arc of the view
+if {![info exists ::writing_views] || !$::writing_views} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
+}
+
+# Split one hop of 888.9 ps: 350 in the sending partition, 200 in the
+# channel and 338.9 in the receiving partition
+set outside [at_mean_arrival clk]
+set input_delay 550.0
+set output_delay 538.9
+
+# Reset and control from the top
+set control_inputs [get_ports {rst_n ctrl_*}]
+set_input_delay {*}$outside -max $input_delay $control_inputs
+set_input_delay {*}$outside -min 0.0 $control_inputs
+
+# Load, drain and flip counts
+set_input_delay {*}$outside -max $input_delay [get_ports {load_*}]
+set_input_delay {*}$outside -min 0.0 [get_ports {load_*}]
+set_output_delay {*}$outside -max $output_delay [get_ports {drain_* stat_*}]
+set_output_delay {*}$outside -min 0.0 [get_ports {drain_* stat_*}]
+
+# Ring links to the previous and the next partition
+set ring_inputs [get_ports {ring_prev_rd_* ring_next_wb_*}]
+set ring_outputs [get_ports {ring_prev_wb_* ring_next_rd_*}]
+set_input_delay {*}$outside -max $input_delay $ring_inputs
+set_input_delay {*}$outside -min 0.0 $ring_inputs
+set_output_delay {*}$outside -max $output_delay $ring_outputs
+set_output_delay {*}$outside -min 0.0 $ring_outputs
+
+# Scan chains, 4.0 ns each way in shift
+set scan_input_delay $input_delay
+set scan_output_delay $output_delay
+if {$mode eq "shift"} {
+    set scan_input_delay 4000.0
+    set scan_output_delay 4000.0
+}
+set_input_delay {*}$outside -max $scan_input_delay [get_ports {scan_in*}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_in*}]
+set_output_delay {*}$outside -max $scan_output_delay [get_ports {scan_out*}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out*}]
+
+# Scan enable is held in both sign-off modes. The flow gives its tree the
+# whole cycle, so that the tree is built and the shift paths repaired
+# without taking effort from the functional paths.
+set scan_enable_delay $scan_input_delay
+if {$mode eq "flow"} {
+    set scan_enable_delay 0.0
+}
+set_input_delay {*}$outside -max $scan_enable_delay [get_ports scan_en]
+set_input_delay {*}$outside -min 0.0 [get_ports scan_en]

@@ -1,0 +1,124 @@
+# Staircase slice constraints
+
+set mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {func shift flow}} {
+    error "stc_slice.sdc: unknown mode $mode"
+}
+
+source /opt/signoff/sdc.tcl
+
+# Core clock
+set clk_period 888.9
+if {$mode eq "shift"} {
+    set clk_period 10000.0
+}
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 25.0 [get_clocks clk]
+set_clock_uncertainty -hold 10.0 [get_clocks clk]
+
+# APB clock
+create_clock -name pclk -period 10000.0 [get_ports pclk]
+set_clock_uncertainty -setup 25.0 [get_clocks pclk]
+set_clock_uncertainty -hold 10.0 [get_clocks pclk]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The buffer SRAMs have only a typical view, so their own arcs carry 10% each way
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_128x64]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_128x64]
+
+# Hold scan_en in the sign-off modes; the flow leaves it free so that
+# both functional and shift paths are timed and repaired
+if {$mode eq "func"} {
+    # Functional mode: every clock gate follows its enable and every flop its D input
+    set_case_analysis 0 [get_ports scan_en]
+}
+if {$mode eq "shift"} {
+    # Shift mode: every clock gate is open and every flop takes its scan input
+    set_case_analysis 1 [get_ports scan_en]
+}
+
+# Port drivers and loads
+set_load 8.0 [all_outputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+
+# Leave the clock ports undriven while timing views are written, because
+# write_timing_model would add the driver's delay to every arc of the view
+if {![info exists ::writing_views] || !$::writing_views} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {clk pclk}]
+}
+
+set core_outside [at_mean_arrival clk]
+set apb_outside [at_mean_arrival pclk]
+
+# Channel values from the demapper
+set_input_delay {*}$core_outside -max 400.0 [get_ports {llr_valid llr_data* llr_last}]
+set_input_delay {*}$core_outside -min 0.0 [get_ports {llr_valid llr_data* llr_last}]
+set_output_delay {*}$core_outside -max 400.0 [get_ports llr_ready]
+set_output_delay {*}$core_outside -min 0.0 [get_ports llr_ready]
+
+# Hard decisions to the outer decoder
+set_input_delay {*}$core_outside -max 310.0 [get_ports hd_ready]
+set_input_delay {*}$core_outside -min 0.0 [get_ports hd_ready]
+set_output_delay {*}$core_outside -max 310.0 [get_ports {hd_valid hd_data* hd_last}]
+set_output_delay {*}$core_outside -min 0.0 [get_ports {hd_valid hd_data* hd_last}]
+
+# APB target
+set_input_delay {*}$apb_outside -max 4000.0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set_input_delay {*}$apb_outside -min 0.0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set_output_delay {*}$apb_outside -max 4000.0 [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set_output_delay {*}$apb_outside -min 0.0 [get_ports {apb_prdata* apb_pready apb_pslverr}]
+
+# Scan chains 0 to 7 run on clk and chain 8 on pclk, at 4.0 ns each way
+# in shift and at the channel budget of 400 ps in functional mode
+set core_scan_delay 400.0
+if {$mode eq "shift"} {
+    set core_scan_delay 4000.0
+}
+set core_scan_inputs {}
+set core_scan_outputs {}
+for {set chain 0} {$chain < 8} {incr chain} {
+    lappend core_scan_inputs "scan_in\[$chain\]"
+    lappend core_scan_outputs "scan_out\[$chain\]"
+}
+set_input_delay {*}$core_outside -max $core_scan_delay [get_ports $core_scan_inputs]
+set_input_delay {*}$core_outside -min 0.0 [get_ports $core_scan_inputs]
+set_output_delay {*}$core_outside -max $core_scan_delay [get_ports $core_scan_outputs]
+set_output_delay {*}$core_outside -min 0.0 [get_ports $core_scan_outputs]
+set_input_delay {*}$apb_outside -max 4000.0 [get_ports "scan_in\[8\]"]
+set_input_delay {*}$apb_outside -min 0.0 [get_ports "scan_in\[8\]"]
+set_output_delay {*}$apb_outside -max 4000.0 [get_ports "scan_out\[8\]"]
+set_output_delay {*}$apb_outside -min 0.0 [get_ports "scan_out\[8\]"]
+
+# Scan enable is held in both sign-off modes. The flow gives its tree the
+# whole cycle, so that the tree is built and the shift paths repaired
+# without taking effort from the functional paths.
+set scan_enable_delay $core_scan_delay
+if {$mode eq "flow"} {
+    set scan_enable_delay 0.0
+}
+set_input_delay {*}$core_outside -max $scan_enable_delay [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
+
+# Resets are asynchronous inputs: each passes two synchronizer registers
+# in its own domain, so its first register only needs the value within
+# one core cycle, and hold has no meaning for it
+set_max_delay 888.9 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+# Same reset inputs: no hold check towards their synchronizers
+set_false_path -hold -from [get_ports {rst_n presetn}]
+
+# The APB request and acknowledge cross between pclk and clk through
+# two-register synchronizers, with their data held stable while the
+# handshake is pending; one core cycle bounds every path of the crossing
+set_max_delay 888.9 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# Same APB crossing, core to APB side: acknowledge and response data
+set_max_delay 888.9 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# Same APB crossing in both directions: the synchronizers make hold meaningless
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+# Same APB crossing, core to APB side
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

@@ -1,0 +1,84 @@
+# Partition macros and pins
+source flow/pins.tcl
+
+lassign $core_area core_left core_bottom core_right core_top
+set core_width [expr {$core_right - $core_left}]
+set row_height 0.27
+set site_width 0.054
+
+# Find the bank macros of one slot, in bank order
+proc slot_banks {slot} {
+    set banks {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq "fakeregfile_64x64" && [string match "u_bank_${slot}*" [$inst getName]]} {
+            lappend banks $inst
+        }
+    }
+    if {[llength $banks] != 4} {
+        error "floorplan: slot $slot has [llength $banks] banks, expected 4"
+    }
+    return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $banks]
+}
+
+# Stand slot A along the north edge and slot B along the south edge, in
+# two facing pairs a row. The left macro of a pair is mirrored (MY) so
+# that both pin edges face the logic gap between them. Each pair is
+# centred on a quarter of the core width.
+set macro_width 8.36
+set macro_height 28.0
+set north_y [expr {$core_bottom + floor(($core_top - $core_bottom - $macro_height) / $row_height) * $row_height}]
+set south_y $core_bottom
+foreach {slot y} [list a $north_y b $south_y] {
+    set bank_index 0
+    foreach inst [slot_banks $slot] {
+        set pair [expr {$bank_index / 2}]
+        set centre [expr {$core_left + $core_width * (2 * $pair + 1) / 4.0}]
+        if {$bank_index % 2 == 0} {
+            set x [expr {$centre - $macro_pin_gap / 2 - $macro_width}]
+            set orientation MY
+        } else {
+            set x [expr {$centre + $macro_pin_gap / 2}]
+            set orientation R0
+        }
+        set x [expr {$core_left + round(($x - $core_left) / $site_width) * $site_width}]
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+        incr bank_index
+    }
+}
+
+# Ring pins: the previous partition on the west edge, the next one on the
+# east edge, each link at one height on both edges so that a hop across
+# the channel is a straight M4 wire
+set ring_links [concat rd_valid [bus_bits rd_data 128] wb_valid [bus_bits wb_en 2] [bus_bits wb_data 128]]
+set centre_y [expr {($core_bottom + $core_top) / 2}]
+set y [expr {$centre_y - ([llength $ring_links] - 1) * $ring_pin_pitch / 2}]
+foreach link $ring_links {
+    place_edge_pin ring_prev_$link west $y
+    place_edge_pin ring_next_$link east $y
+    set y [expr {$y + $ring_pin_pitch}]
+}
+
+# Control, load, drain and flip report on the north edge
+set north_pins [concat \
+    [bus_bits ctrl_index 2] ctrl_phase_start ctrl_phase_x [bus_bits ctrl_pair_en 4] \
+    [bus_bits ctrl_slot_wen 8] ctrl_load_start [bus_bits ctrl_load_slot 3] \
+    [bus_bits ctrl_load_mode 2] ctrl_drain_en \
+    load_valid [bus_bits load_data 128] \
+    drain_valid [bus_bits drain_data 64] \
+    stat_valid [bus_bits stat_flips 3]]
+set x [expr {($core_left + $core_right) / 2 - [llength $north_pins] * $edge_pin_pitch * 0.55}]
+foreach pin $north_pins {
+    set x [expr {[place_edge_pin $pin north $x] + $edge_pin_pitch}]
+}
+
+# Clock, reset and scan enable at the middle of the south edge, and each
+# scan chain's ends under the band of flops that the chain runs through
+set centre_x [expr {($core_left + $core_right) / 2}]
+place_edge_pin clk south $centre_x
+place_edge_pin rst_n south [expr {$centre_x - 1.5}]
+place_edge_pin scan_en south [expr {$centre_x + 1.5}]
+for {set chain 0} {$chain < 8} {incr chain} {
+    set band_x [expr {$core_left + $core_width * ($chain + 0.5) / 8}]
+    place_edge_pin "scan_in\[$chain\]" south [expr {$band_x - 1.0}]
+    place_edge_pin "scan_out\[$chain\]" south [expr {$band_x + 1.0}]
+}

@@ -1,0 +1,57 @@
+# Partition settings
+
+set design stc_partition
+set design_json designs/stc_partition.json
+set sdc_files {constraints/stc_partition.sdc}
+
+# Macros
+set macro_lefs [list $platform_dir/lef/fakeregfile_64x64.lef]
+set macro_libs [dict create \
+    slow [list $lib_dir/fakeregfile_64x64.lib] \
+    typical [list $lib_dir/fakeregfile_64x64.lib] \
+    fast [list $lib_dir/fakeregfile_64x64.lib]]
+set block_lefs {}
+set block_libs {}
+set black_boxes {}
+
+# Synthesis
+set abc_delay_target 600
+set counted_modules {stc_decoder}
+
+# Floorplan. The height holds a bank row (28 um) on each edge and a band
+# of about 58 um between them for the decoder and the ring pins. The
+# width follows from synthesis: 1,873 um2 of banks and about 3,300 um2
+# of cells, taps and scan flops fill the 11,240 um2 core to about 46%.
+set die_width 97.2
+set die_height 120.42
+set core_margin 1.08
+set die_area [list 0 0 $die_width $die_height]
+set core_area [list $core_margin $core_margin \
+    [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+set target_utilization 50
+set macro_halo 2.0
+set macro_pin_gap 20.0
+
+# Pins
+set horizontal_pin_layer M4
+set vertical_pin_layer M5
+set ring_pin_pitch 0.192
+set edge_pin_pitch 0.288
+
+# Power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set strap_layer M5
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 5.4
+set strap_offset 0.3
+
+# Placement
+set scan_chains 8
+set place_density 0.60
+set min_routing_layer M2
+set max_routing_layer M5
+set min_clock_layer M4
+set slvt_share_limit 28
+set thread_count 8

@@ -1,0 +1,94 @@
+# Slice settings
+
+set design stc_slice
+set design_json design.json
+set sdc_files {constraints/stc_slice.sdc}
+
+# Macros and the hardened partition
+set macro_lefs [list $platform_dir/lef/fakeram7_128x64.lef]
+
+# The register file is used only inside the partition, but its Liberty
+# must be read so that the wrapper in the source list elaborates
+set macro_libs [dict create \
+    slow [list $lib_dir/fakeram7_128x64.lib $lib_dir/fakeregfile_64x64.lib] \
+    fast [list $lib_dir/fakeram7_128x64.lib $lib_dir/fakeregfile_64x64.lib]]
+set partition_views build/stc_partition/views
+set block_lefs [list $partition_views/stc_partition.lef]
+set block_libs [dict create \
+    slow [list $partition_views/stc_partition_slow.lib] \
+    fast [list $partition_views/stc_partition_fast.lib]]
+set black_boxes {stc_partition}
+
+# Synthesis
+set abc_delay_target 600
+set counted_modules {}
+
+# Partition and channel
+set partition_width 97.2
+set partition_height 120.42
+set channel_width 9.504
+set partition_pitch [expr {$partition_width + $channel_width}]
+set partition_margin 2.16
+
+# Long arm: four partitions, three channels and a margin at each end
+set die_width [expr {2 * $partition_margin + 4 * $partition_width + 3 * $channel_width}]
+set arm_height [expr {2 * $partition_margin + $partition_height}]
+
+# Short arm above P0, as wide as P0 with its margins (2.16 + 97.2 + 2.16).
+# Its height is set by the stack of four intake SRAMs on the west edge:
+# 4 x 21.6 + 3 x 2.16 = 92.88 um, 0.54 um above the arm on the 2.16 um
+# macro grid and 1.08 um below the die edge, which gives 94.5 um. That
+# holds the six SRAMs (2,064 um2) and about 2,000 um2 of cells after scan
+# and repair in 9,594 um2, at about 42%.
+set short_width 101.52
+set short_height 94.5
+set die_height [expr {$arm_height + $short_height}]
+
+# Outline as an L, counter-clockwise from the origin
+set core_margin 1.08
+set die_area [list \
+    0 0 \
+    $die_width 0 \
+    $die_width $arm_height \
+    $short_width $arm_height \
+    $short_width $die_height \
+    0 $die_height]
+set core_area [list \
+    $core_margin $core_margin \
+    [expr {$die_width - $core_margin}] $core_margin \
+    [expr {$die_width - $core_margin}] [expr {$arm_height - $core_margin}] \
+    [expr {$short_width - $core_margin}] [expr {$arm_height - $core_margin}] \
+    [expr {$short_width - $core_margin}] [expr {$die_height - $core_margin}] \
+    $core_margin [expr {$die_height - $core_margin}]]
+set macro_halo 2.0
+
+# Pins
+set horizontal_pin_layer M4
+set vertical_pin_layer M5
+set edge_pin_pitch 0.288
+set side_pin_pitch 0.192
+
+# Power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set strap_layer M5
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 5.4
+set strap_offset 0.3
+set m6_strap_width 0.288
+set m6_strap_spacing 0.096
+set m6_strap_pitch 5.4
+set m6_strap_offset 1.0
+set m7_strap_width 0.544
+set m7_strap_spacing 0.128
+set m7_strap_pitch 10.8
+set m7_strap_offset 2.0
+
+# Placement
+set scan_chains 0
+set place_density 0.60
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer M4
+set thread_count 8

@@ -1,0 +1,50 @@
+# Staircase decoder partition
+
+include = "signoff/stc_partition.limits.toml"
+design = "designs/stc_partition.json"
+
+[files]
+synth = "build/stc_partition/synth.v"
+odb = "build/stc_partition/final.odb"
+gds = "build/stc_partition/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/stc_partition.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/stc_partition.sdc"]
+
+# Port budgets: every port is registered at the boundary, and a hop of
+# 888.9 ps gives 350 ps to the sender, 200 ps to the channel and 338.9 ps
+# to the receiver
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.550]
+output_ns = [0.0, 0.5389]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 8
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 8
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+# Used only by the slice around the partition in the bench
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the functional flops after synthesis and the chains are stitched after global placement"
