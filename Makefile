@@ -22,7 +22,7 @@ PARTITION_VIEWS := build/stc_partition/views/stc_partition.lef \
 	build/stc_partition/views/stc_partition_fast.lib
 LEVEL_VIEWS := $(if $(filter stc_slice,$(LEVEL)),$(PARTITION_VIEWS))
 
-.PHONY: synth floorplan pdn place views ci ci-flow clean
+.PHONY: synth floorplan pdn place views ci ci-flow ci-model ci-early clean
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -70,7 +70,23 @@ ci-flow:
 	LEVEL=stc_partition $(OPENROAD) flow/checks/floorplan.tcl 2>&1 | tee build/stc_partition/logs/check_floorplan.log
 	LEVEL=stc_partition $(OPENROAD) flow/checks/write_masks.tcl 2>&1 | tee build/stc_partition/logs/check_write_masks.log
 
-ci: ci-flow
+# Model self-check
+ci-model:
+	python3 tests/test_model.py
+
+# Sources, bench and mutants at each level
+ci-function-%:
+	signoff run signoff/$*.toml --only lock,design,bench,mutants --out build/ci/$*_function
+
+# Constraints and taps before routing: the partition on its placed
+# database, the top on its synthesized netlist
+ci-early: ci-flow
+	$(MAKE) synth LEVEL=stc_slice
+	signoff run signoff/stc_partition.toml --early build/stc_partition/placed.odb --out build/ci/stc_partition_early
+	signoff run signoff/stc_slice.toml --early build/stc_slice/synth.v --out build/ci/stc_slice_early
+
+ci: ci-model
+	$(MAKE) -j 3 ci-function-stc_partition ci-function-stc_slice ci-early
 
 clean:
 	rm -rf $(BUILD)

@@ -85,12 +85,18 @@ set_input_delay {*}$outside -min 0.0 [get_ports {scan_in*}]
 set_output_delay {*}$outside -max $scan_output_delay [get_ports {scan_out*}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out*}]
 
-# Scan enable is held in both sign-off modes. The flow gives its tree the
-# whole cycle, so that the tree is built and the shift paths repaired
-# without taking effort from the functional paths.
+# Scan enable is held in both sign-off modes. The flow gives its tree two
+# cycles, so that the tree is built and the shift paths repaired without
+# taking effort from the functional paths.
 set scan_enable_delay $scan_input_delay
 if {$mode eq "flow"} {
     set scan_enable_delay 0.0
 }
 set_input_delay {*}$outside -max $scan_enable_delay [get_ports scan_en]
 set_input_delay {*}$outside -min 0.0 [get_ports scan_en]
+if {$mode eq "flow"} {
+    # Flow view only: scan enable settles over two cycles, one for its tree
+    set_multicycle_path 2 -setup -from [get_ports scan_en]
+    # Flow view only: keep the hold check of scan enable at the launch edge
+    set_multicycle_path 1 -hold -from [get_ports scan_en]
+}

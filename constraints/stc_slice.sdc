@@ -32,14 +32,14 @@ set_timing_derate -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_128x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_128x64]
 
-# Hold scan_en in the sign-off modes; the flow leaves it free so that
-# both functional and shift paths are timed and repaired
+# Scan enable is held in the sign-off modes and left free in the flow, so
+# that repair sees both the functional and the shift paths
 if {$mode eq "func"} {
-    # Functional mode: every clock gate follows its enable and every flop its D input
+    # Functional mode, in which every clock gate follows its enable and every flop its D input
     set_case_analysis 0 [get_ports scan_en]
 }
 if {$mode eq "shift"} {
-    # Shift mode: every clock gate is open and every flop takes its scan input
+    # Shift mode, in which every clock gate is open and every flop takes its scan input
     set_case_analysis 1 [get_ports scan_en]
 }
 
@@ -95,26 +95,32 @@ set_input_delay {*}$apb_outside -min 0.0 [get_ports "scan_in\[8\]"]
 set_output_delay {*}$apb_outside -max 4000.0 [get_ports "scan_out\[8\]"]
 set_output_delay {*}$apb_outside -min 0.0 [get_ports "scan_out\[8\]"]
 
-# Scan enable is held in both sign-off modes. The flow gives its tree the
-# whole cycle, so that the tree is built and the shift paths repaired
-# without taking effort from the functional paths.
+# Scan enable is held in both sign-off modes. The flow gives its tree two
+# cycles, so that the tree is built and the shift paths repaired without
+# taking effort from the functional paths.
 set scan_enable_delay $core_scan_delay
 if {$mode eq "flow"} {
     set scan_enable_delay 0.0
 }
 set_input_delay {*}$core_outside -max $scan_enable_delay [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
+if {$mode eq "flow"} {
+    # Flow view only: scan enable settles over two cycles, one for its tree
+    set_multicycle_path 2 -setup -from [get_ports scan_en]
+    # Flow view only: keep the hold check of scan enable at the launch edge
+    set_multicycle_path 1 -hold -from [get_ports scan_en]
+}
 
-# Resets are asynchronous inputs: each passes two synchronizer registers
-# in its own domain, so its first register only needs the value within
-# one core cycle, and hold has no meaning for it
+# Both resets are asynchronous and pass two synchronizer registers in
+# their own domain, so the first register needs the value within one core
+# cycle and has no hold check
 set_max_delay 888.9 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # Same reset inputs: no hold check towards their synchronizers
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # The APB request and acknowledge cross between pclk and clk through
-# two-register synchronizers, with their data held stable while the
-# handshake is pending; one core cycle bounds every path of the crossing
+# two-register synchronizers, and their data is held stable while the
+# handshake is pending. One core cycle bounds every path of the crossing.
 set_max_delay 888.9 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # Same APB crossing, core to APB side: acknowledge and response data
 set_max_delay 888.9 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]

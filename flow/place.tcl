@@ -11,7 +11,14 @@ set block [ord::get_db_block]
 set started [clock seconds]
 
 # Global placement
-global_placement -density $place_density -timing_driven -routability_driven
+if {$level eq "stc_slice"} {
+    # The top's congestion lies in the wires over the partitions, which
+    # cell inflation cannot relieve, and the routability loop only stops
+    # the placement from converging there
+    global_placement -density $place_density -timing_driven
+} else {
+    global_placement -density $place_density -timing_driven -routability_driven
+}
 puts "place: global placement done after [expr {[clock seconds] - $started}] s"
 
 # Stitch the scan chains by location. The flops are cut into vertical
@@ -90,7 +97,19 @@ repair_timing -setup -setup_margin 0 -repair_tns 100
 puts "place: repair_timing done after [expr {[clock seconds] - $started}] s"
 
 # Legalize and connect the supply pins of new cells
-detailed_placement
+if {$level eq "stc_slice"} {
+    # Repeaters on the wires across the partitions land over the blocks,
+    # up to 53 um from a channel and 65 um below the north band
+    detailed_placement -max_displacement {120 130}
+
+    # Those moves cost up to 140 ps, so setup is repaired once more on the
+    # legal places
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin 0 -repair_tns 100
+    detailed_placement
+} else {
+    detailed_placement
+}
 check_placement
 global_connect
 estimate_parasitics -placement

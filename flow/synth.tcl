@@ -43,7 +43,8 @@ foreach module $counted_modules {
 synth -top $design -flatten -noabc
 opt_clean -purge
 
-# Name flops after the registers they hold
+# Name flops after the registers they hold. The command goes through
+# yosys because Tcl has a rename of its own.
 splitnets
 yosys rename -wire {t:$_*DFF*}
 

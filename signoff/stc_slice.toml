@@ -16,6 +16,25 @@ sdc = ["constraints/stc_slice.sdc"]
 name = "shift"
 sdc = ["constraints/stc_slice.sdc"]
 
+# Scan ports in functional mode, at the channel budget of the core chains
+# (chain 8 on pclk has 4.0 ns, which meets it)
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 8
+
+# Clocks, resets and scan enable in every mode, and the functional ports
+# in shift, whose budgets do not matter there
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.310]
+output_ns = [0.0, 0.310]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 8
+
 # The hardened partition, timed by the views of its own placed database
 [[macro]]
 name = "stc_partition"
@@ -41,12 +60,12 @@ reason = "outside pins, each taken by a two-register reset synchronizer"
 # APB request and acknowledge, and the fields that they qualify
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_target.request", "u_apb_core.acknowledge"]
+from = ["request", "acknowledge"]
 reason = "toggle handshake between pclk and clk"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_target.request_write", "u_apb_target.request_address", "u_apb_target.request_data", "u_apb_core.response_data", "u_apb_core.response_error"]
+from = ["request_write", "request_address", "request_data", "response_data", "response_error"]
 reason = "held stable while the handshake is pending and taken only on a synchronized toggle"
 
 [[inserted]]

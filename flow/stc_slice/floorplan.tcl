@@ -2,10 +2,8 @@
 source flow/pins.tcl
 
 set block [ord::get_db_block]
-lassign $core_area core_left core_bottom
-set core_right [expr {$die_width - $core_margin}]
+set core_left [lindex $core_area 0]
 set core_top [expr {$die_height - $core_margin}]
-set site_width 0.054
 
 # Every macro origin is kept on a multiple of 2.16 um in y (rows of 0.27
 # and M4 tracks of 0.048) and of 0.432 um in x (sites of 0.054 and M5
@@ -19,7 +17,10 @@ proc grid_y {y} {
 
 # Check that the outline is the L and not its bounding box
 set corners [expr {[[[$block getDieAreaPolygon] getPoints] size] - 1}]
-puts "floorplan: die outline with $corners corners"
+if {$corners != 6} {
+    error "floorplan: the die outline has $corners corners, not the 6 of the L"
+}
+puts "floorplan: die outline is an L"
 
 # Partitions along the south edge, P0 west to P3 east
 for {set index 0} {$index < 4} {incr index} {
@@ -50,7 +51,7 @@ for {set index 0} {$index < 4} {incr index} {
     place_macro -macro_name [sram u_llr_ram_$index] -location [list $llr_x $y] -orientation MY
 }
 set llr_top [expr {$sram_bottom + 4 * $sram_pitch - $sram_gap}]
-if {$llr_top > $core_top} {
+if {$llr_top > $core_top + 0.001} {
     error "floorplan: intake SRAMs reach $llr_top, above the core top $core_top"
 }
 

@@ -120,3 +120,109 @@ if {$head eq "NULL"} {
 }
 thread_chain $head [serpentine $apb_flops] "scan_out\[8\]"
 puts "scan: chain 8 holds [llength $apb_flops] registers"
+
+# Build a two-level scan enable tree over the top's registers and clock
+# gates. Left to repair_design, the 2,700 loads end on one chain of about
+# 35 buffers from the south edge and the shift paths miss by 1 ns. The
+# buffers that timing-driven placement has already put on the net are
+# taken out first, and the partitions' scan_en pins stay on the port's net.
+proc centroid {iterms} {
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+    }
+    set count [llength $iterms]
+    return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+proc drive_group {iterms master name} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block $name]
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    [$buffer findITerm Y] connect $net
+    lassign [centroid $iterms] x y
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    return [$buffer findITerm A]
+}
+
+# Cut the loads into columns and each column into groups, so that every
+# group is a compact patch
+proc patches {iterms size} {
+    set entries {}
+    foreach iterm $iterms {
+        lassign [centroid [list $iterm]] x y
+        lappend entries [list $iterm $x $y]
+    }
+    set entries [lsort -real -index 1 $entries]
+    set count [llength $entries]
+    set groups [expr {($count + $size - 1) / $size}]
+    set columns [expr {max(1, int(sqrt($groups)))}]
+    set result {}
+    for {set column 0} {$column < $columns} {incr column} {
+        set slice [lrange $entries [expr {$column * $count / $columns}] [expr {($column + 1) * $count / $columns - 1}]]
+        set slice [lsort -real -index 2 $slice]
+        for {set first 0} {$first < [llength $slice]} {incr first $size} {
+            set group {}
+            foreach entry [lrange $slice $first [expr {$first + $size - 1}]] {
+                lappend group [lindex $entry 0]
+            }
+            lappend result $group
+        }
+    }
+    return $result
+}
+
+# Collect the sinks behind the buffers of a net, and remove those buffers
+proc collect_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            set output [[$inst findITerm Y] getNet]
+            lappend sinks {*}[collect_sinks $output]
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output
+        } else {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+
+set db [ord::get_db]
+set scan_enable [[$block findBTerm scan_en] getNet]
+set loads {}
+foreach iterm [collect_sinks $scan_enable] {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+        lappend loads $iterm
+    } elseif {[$iterm getNet] eq "NULL"} {
+        $iterm connect $scan_enable
+    }
+}
+set leaf_inputs {}
+set index 0
+foreach group [patches $loads 24] {
+    lappend leaf_inputs [drive_group $group [$db findMaster BUFx4f_ASAP7_75t_L] scan_en_leaf_$index]
+    incr index
+}
+set branch_inputs {}
+set branch 0
+foreach group [patches $leaf_inputs 8] {
+    lappend branch_inputs [drive_group $group [$db findMaster BUFx12f_ASAP7_75t_L] scan_en_branch_$branch]
+    incr branch
+}
+foreach iterm $branch_inputs {
+    $iterm connect $scan_enable
+}
+puts "scan: scan_en drives $branch branch buffers, $index leaf buffers and [llength $loads] loads"

@@ -30,9 +30,14 @@ set channel_width 9.504
 set partition_pitch [expr {$partition_width + $channel_width}]
 set partition_margin 2.16
 
-# Long arm: four partitions, three channels and a margin at each end
+# Long arm: four partitions, three channels and a margin at each end. A
+# band of 6.48 um above the partitions holds 2 um of halo, twelve rows and
+# the core margin. Without it the feedthrough buffers and tie cells on
+# the partitions' north pins have no row to go to, and global placement
+# does not converge.
+set north_band 6.48
 set die_width [expr {2 * $partition_margin + 4 * $partition_width + 3 * $channel_width}]
-set arm_height [expr {2 * $partition_margin + $partition_height}]
+set arm_height [expr {$partition_margin + $partition_height + $north_band}]
 
 # Short arm above P0, as wide as P0 with its margins (2.16 + 97.2 + 2.16).
 # Its height is set by the stack of four intake SRAMs on the west edge:

@@ -1,0 +1,30 @@
+Runs
+====
+
+Each row is one run of the flow from a clean build directory. Slack is at
+SS (0.63 V, 100 C) with 5% OCV derates, 25 ps setup uncertainty, scan flops and clock gates, ideal clocks before the clock tree.
+Hold is not judged before the clock tree. Overflow is the global placer's
+share of overflowed routing tiles in its last routability iteration, or its
+final overflow where it ran none. The top's cell count is its own standard
+cells, and its area the L's die area. DRC is not reached before routing.
+
+======================  =============  =========  =========  ========  =======  ====  ========  ============  ==========
+run                     level          LIST_SIZE  stage      WNS (ps)  TNS      hold  overflow  cells         area (um2)
+======================  =============  =========  =========  ========  =======  ====  ========  ============  ==========
+partition-l8-place      stc_partition  8          placement  -152.0    -462 ns  n/a   10.8%     40,924        7,533
+partition-l4-place      stc_partition  4          placement  +0.5      0        n/a   n/a       25,845        5,799
+partition-l8-place-2    stc_partition  8          placement  +5.4      0        n/a   n/a       28,539        6,024
+slice-place             stc_slice      8          placement  +2.7      0        n/a   0.24      12,543 (top)  64,009
+======================  =============  =========  =========  ========  =======  ====  ========  ============  ==========
+
+Area is the placed standard-cell and macro area of a partition, and the die
+area of the top's L.
+
+Records
+-------
+
+* ``partition-l8-place.rst``: first full-size partition, LIST_SIZE 8.
+* ``partition-l4-place.rst``: LIST_SIZE set to 4, placed timing met.
+* ``partition-l8-place-2.rst``: reworked decoder, LIST_SIZE 8 again, met.
+* ``slice-place.rst``: the L-shaped top with four partitions, met.
+* ``mutants.rst``: the bench's mutant runs and their survivors.
