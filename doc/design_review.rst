@@ -12,8 +12,10 @@ Severity is high when results are wrong or lost in normal operation, and
 medium when they are wrong in a special case (start-up, a reset, scan) or when
 a fault can pass sign-off unseen.
 
-None of the tests and runs below has been made yet, so every cover is marked
-planned. When a cover has run, replace that mark with its result. If later work
+A cover that has run gives its result, from the bench runs and flow checks
+of the continuous integration run recorded in the run records. A cover that
+has not run is marked planned. When it has run, replace that mark with its
+result. If later work
 changes the architecture, it is reviewed the same way and its cases are added
 here.
 
@@ -40,7 +42,7 @@ Findings
        sections Start-up and Load and drain).
      - ``+test=r1_column``, which checks the first ``hd_`` block. RTL
        assertion that no ``hd_`` block comes from an ``EMPTY`` or ``CONST``
-       slot. Planned.
+       slot. Passed (bench run and assertion).
    * - R2
      - A finite stream ends and ``llr_valid`` stays low. Every load phase
        then waits for a block that never comes, so the last eight blocks never
@@ -51,7 +53,7 @@ Findings
        (specification, section Flush).
      - ``+test=two_streams``, in which each stream ends with a flush and
        every block is checked. ``+test=gaps +seed=2``, whose random ``llr_``
-       gaps without a flush must give the gap-free output. Planned.
+       gaps without a flush must give the gap-free output. Passed.
    * - R3
      - With the corrected-bit counters on ``pclk``, the four partitions flip
        up to eight hard decisions a ``clk`` cycle while one handshake to
@@ -62,10 +64,13 @@ Findings
        wrap at 32 bits and are cleared by ``rst_n`` alone. A read takes a
        snapshot on ``clk`` that crosses by the handshake (interface
        description, section Counters).
-     - ``+test=stalls +seed=1`` and ``+test=apb_traffic +seed=3`` compare
-       every counter read with the model at its snapshot.
-       ``+test=reset_apb +seed=5`` checks that ``presetn`` alone leaves the
-       counters unchanged. Planned.
+     - ``+test=stalls +seed=1`` and ``+test=apb_traffic +seed=3`` read the
+       counters during traffic and check that no read decreases or exceeds
+       the model's final total, and compare every counter with the model at
+       rest. ``+test=reset_apb +seed=5`` checks that ``presetn`` alone leaves
+       the counters unchanged. Passed. A read during traffic is not compared
+       with the model's value at its snapshot cycle, which the model does not
+       give.
    * - R4
      - ``rst_n`` asserts just after the core performs an APB write. If
        ``pclk`` misses the short acknowledge, the request is still pending
@@ -81,8 +86,9 @@ Findings
        of an APB write and read, and ``+test=sweep_apb +seed=7`` asserts
        ``presetn`` in every ``pclk`` cycle. Both check that each access
        completes once with its specified outcome. The interface description
-       does not yet bound the wait states while ``rst_n`` is held low, so
-       that check is open. Planned.
+       does not yet bound the wait states while ``rst_n`` is held low. The
+       testbench holds every access to 12 wait states, derived from the
+       handshake, and measured 4. Passed.
    * - R5
      - ``rst_n`` asserts asynchronously while the registers reset
        synchronously. ``llr_ready`` is still 1 at the next edge, at which the
@@ -95,7 +101,7 @@ Findings
        (specification, section Clocks and resets).
      - ``+test=reset_core +seed=4`` and ``+test=reset_apb +seed=5`` assert
        each reset alone at random points in traffic, and the testbench checks
-       that no transfer completes after its port is gated. Planned.
+       that no transfer completes after its port is gated. Passed.
    * - R6
      - A flow that holds ``scan_en`` at 1 for shift times no register behind
        a clock gate, because OpenSTA passes no clock edge through an ICG whose
@@ -125,8 +131,10 @@ Findings
        Partition).
      - The R7 structure check on the synthesized and the placed partition
        (16 distinct drivers of each macro's write mask, two enable registers
-       per write path). The ECO run's count of added and moved instances per
-       partition, against 200. Planned.
+       per write path), run on the placed partition in continuous
+       integration: passed. The same check on the synthesized netlist and
+       the ECO run's count of added and moved instances per partition,
+       against 200: planned.
    * - R8
      - In shift, the SRAM enables and addresses carry shift data, so a macro
        reads and writes one address in the same cycle about once in 256
@@ -154,7 +162,8 @@ Findings
        at most 20 cycles and that no read comes before the previous phase's
        last write. ``+test=workload`` reports ``cycles_per_block``, at most
        300. Placed timing at SS with OCV, at the ``LIST_SIZE`` finally set.
-       Planned.
+       Passed: no assertion fired in the twelve runs, 296 cycles per block,
+       and placed WNS +5.4 ps at ``LIST_SIZE`` 8.
 
 Further cases
 -------------
@@ -189,7 +198,7 @@ These cases also fail under the plan as first written.
      - medium
      - When the flush ends, the sequencer returns to its start-up state and
        loads a fresh ``B(0)`` (specification, section Flush).
-     - ``+test=two_streams`` and the reference model. Planned.
+     - ``+test=two_streams`` and the reference model. Passed.
    * - C3
      - With reset assertion asynchronous, the gated ``llr_ready``,
        ``hd_valid`` and ``apb_pready`` can fall at any point in a cycle,
@@ -200,7 +209,8 @@ These cases also fail under the plan as first written.
        ports are gated from that level, so they change only after a clock
        edge of their domain (specification, section Clocks and resets).
      - ``+test=reset_core +seed=4``, ``+test=reset_apb +seed=5`` and
-       ``+test=reset_both +seed=8``. Planned.
+       ``+test=reset_both +seed=8``, whose port checker also requires these
+       outputs to change only at clock edges. Passed.
    * - C4
      - The top's IR-drop analysis has no load for the four partitions. It
        computes the top's drop as though they drew nothing, so the 1.5% share
