@@ -158,8 +158,9 @@ Minimum lengths:
 =============  ==============  =============================================================
 reset          minimum low     what it must clear
 =============  ==============  =============================================================
-``rst_n``      4 ``clk``       two synchronizer stages, the partitions' reset register, one
-                               edge of reset for every register behind it
+``rst_n``      5 ``clk``       two synchronizer stages, the top's partition reset register,
+                               each partition's boundary reset register, one edge of reset
+                               for every register behind them
 ``presetn``    4 ``pclk``      two synchronizer stages on ``pclk`` and two on ``clk`` for the
                                core side of the handshake
 =============  ==============  =============================================================

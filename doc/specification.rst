@@ -393,7 +393,7 @@ its port (``llr_ready`` and ``hd_valid`` on ``clk``, ``apb_pready`` on
 ``pclk``), so that a port and the logic behind it enter and leave reset on the
 same clock edge and no port output changes between edges. The partitions'
 ``rst_n`` comes from a register in the top, one cycle after the synchronized
-level.
+level, and each partition takes it into a boundary register of its own.
 
 The core side of the APB handshake (its request synchronizer and acknowledge
 register) is reset by ``presetn`` synchronized into ``clk``, not by
@@ -665,11 +665,12 @@ counted from the first edge that samples the reset low.
 1             first stage of the core reset synchronizer
 2             second stage, whose level now gates ``llr_ready`` and
               ``hd_valid``
-3             the top's registers and the partitions' reset register
-4             the partitions' registers
+3             the top's registers and the top's partition reset register
+4             each partition's boundary reset register
+5             the partitions' registers
 ============  ============================================================
 
-This gives 4 ``clk``. If ``rst_n`` falls in the setup window of edge 1, the
+This gives 5 ``clk``. If ``rst_n`` falls in the setup window of edge 1, the
 first stage can resolve either way and the sequence can start one edge later.
 The whole pulse then moves through the same registers one edge later, so every
 register still takes at least three reset edges.

@@ -46,6 +46,14 @@ module stc_partition #(
   output logic [7:0]   scan_out
 );
 
+  // Boundary reset register
+
+  logic local_rst_n;
+
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
+
   // Sequencer
 
   logic             command_start;
@@ -73,7 +81,7 @@ module stc_partition #(
 
   stc_partition_sequencer u_sequencer (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (local_rst_n),
     .ctrl_index          (ctrl_index),
     .ctrl_phase_start    (ctrl_phase_start),
     .ctrl_phase_x        (ctrl_phase_x),
@@ -122,7 +130,7 @@ module stc_partition #(
 
   stc_load_drain u_load_drain (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (local_rst_n),
     .scan_en         (scan_en),
     .command_start   (command_start),
     .command_bus_load(command_bus_load),
@@ -359,7 +367,7 @@ module stc_partition #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       column_receive_valid <= 1'b0;
     end else begin
       column_receive_valid <= ring_prev_rd_valid;
@@ -380,7 +388,7 @@ module stc_partition #(
     .LIST_SIZE(LIST_SIZE)
   ) u_decoder (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (local_rst_n),
     .scan_en        (scan_en),
     .in_valid       (receive_valid),
     .in_first       (receive_first),
@@ -410,7 +418,7 @@ module stc_partition #(
   logic send_last;
 
   (* keep *) always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       wb_row_enable_a <= 1'b0;
     end else begin
       wb_row_enable_a <= send_next_valid & row_write_allowed;
@@ -418,7 +426,7 @@ module stc_partition #(
   end
 
   (* keep *) always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       wb_row_enable_b <= 1'b0;
     end else begin
       wb_row_enable_b <= send_next_valid & row_write_allowed;
@@ -426,7 +434,7 @@ module stc_partition #(
   end
 
   (* keep *) always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       wb_col_enable_a <= 1'b0;
     end else begin
       wb_col_enable_a <= send_next_valid & column_write_allowed;
@@ -434,7 +442,7 @@ module stc_partition #(
   end
 
   (* keep *) always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       wb_col_enable_b <= 1'b0;
     end else begin
       wb_col_enable_b <= send_next_valid & column_write_allowed;
@@ -444,7 +452,7 @@ module stc_partition #(
   assign ring_prev_wb_en = {wb_col_enable_b, wb_col_enable_a};
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       send_valid <= 1'b0;
       send_first <= 1'b0;
       send_last <= 1'b0;
@@ -473,7 +481,7 @@ module stc_partition #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       row_write_valid <= 1'b0;
       row_write_enable <= '0;
       column_write_valid <= 1'b0;
@@ -506,7 +514,7 @@ module stc_partition #(
   assign flips_b = (wb_col_enable_b ? flips_column_b : 3'd0) + (wb_row_enable_b ? flips_row_b : 3'd0);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       stat_valid <= 1'b0;
       stat_flips <= '0;
       pending_b <= 1'b0;
@@ -549,7 +557,7 @@ module stc_partition #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       issue_history <= '0;
       issued_pairs <= '0;
       due_pairs <= '0;
@@ -565,7 +573,7 @@ module stc_partition #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (local_rst_n) begin
       for (int slot = 0; slot < 2; slot++) begin
         // A pair first read 19 cycles ago must have had its last write by now
         assert ($signed(retired_next[slot] - due_next[slot]) >= 0)

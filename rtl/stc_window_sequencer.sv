@@ -33,7 +33,7 @@ module stc_window_sequencer
 
   localparam logic [7:0] PHASE_LAST = 8'(PHASE_CYCLES - 1);
 
-  // Start the first phase a few cycles after reset, once the partitions' reset register has released
+  // Start the first phase a few cycles after reset, once the reset registers of the top and the partitions have released
   localparam logic [7:0] START_DELAY = 8'(PHASE_CYCLES - 4);
 
   logic [1:0] slot_state [8];

@@ -727,7 +727,7 @@ module stc_slice_tb;
 
   task automatic pulse_rst_n();
     rst_n = 1'b0;
-    #(4.0 * clk_period_ns);
+    #(5.0 * clk_period_ns);
     rst_n = 1'b1;
   endtask
 
