@@ -39,13 +39,22 @@ module stc_slice_tb;
   localparam logic [127:0] LLR_UNSET = {4{32'hDEAD_BEEF}};
   localparam logic [63:0]  HD_UNSET  = {2{32'hDEAD_BEEF}};
 
-  // Handshake bounds
+  // Handshake bounds. The acknowledge toggles after the request register,
+  // then passes two pclk synchronizer stages and the pready register, so no
+  // access can complete in fewer than APB_WAIT_MIN wait states. An earlier
+  // pready has not waited for the core, which fails only when the core
+  // answers late.
+  localparam int APB_WAIT_MIN     = 4;
   localparam int APB_WAIT_LIMIT   = 12;
   localparam int LLR_WAIT_LIMIT   = 4000;
   localparam int FLUSH_LIMIT      = 12000;
   localparam int HD_DRAIN_LIMIT   = 8000;
   localparam int OUTPUT_HOLD      = 3500;
   localparam int CYCLES_PER_BLOCK_LIMIT = 300;
+
+  // Minimum reset lengths in cycles of their own clock
+  localparam int RST_N_CYCLES   = 5;
+  localparam int PRESETN_CYCLES = 4;
 
   // Run settings
   string test_name       = "workload";
@@ -283,6 +292,53 @@ module stc_slice_tb;
     return signs;
   endfunction
 
+  // Triple errors in a clean stream. Every block is the all-zero block at
+  // magnitude 7, except one row whose three least reliable positions L0 to
+  // L2 have magnitude 0, with wrong signs at L0 and L2, and whose position X
+  // has a wrong sign at magnitude 1. Test pattern 5 (L0 and L2) then finds X
+  // by its correction at metric 1, under every other candidate, so the first
+  // decode of the row corrects exactly three bits and no later decode flips
+  // any. X has bit 2 clear and L2 = X + 4, so the flip count must keep two
+  // list positions apart that differ in bit 2 alone. Row 47 is codeword B of
+  // its pair, the other rows codeword A.
+  localparam int TRIPLE_BLOCKS = 6;
+
+  task automatic load_triple_errors(input int slot);
+    int rows [TRIPLE_BLOCKS][5] = '{'{20, 64, 65, 76, 72}, '{34, 70, 83, 92, 88}, '{47, 66, 99, 108, 104},
+                                    '{58, 100, 121, 127, 123}, '{16, 81, 90, 124, 120}, '{26, 64, 65, 76, 72}};
+    logic [3:0] values [4] = '{4'h8, 4'h0, 4'h8, 4'h9};
+    int block;
+    int column;
+    int beat;
+    case_name[slot]         = "triple_errors";
+    case_streams[slot]      = 1;
+    stream_first[slot][0]   = 0;
+    stream_blocks[slot][0]  = TRIPLE_BLOCKS;
+    case_total[slot]        = TRIPLE_BLOCKS;
+    for (int index = 0; index < COUNTERS; index++)
+      case_counter[slot][index] = '0;
+    case_counter[slot][BLOCKS_IN]  = TRIPLE_BLOCKS;
+    case_counter[slot][BLOCKS_OUT] = TRIPLE_BLOCKS;
+    for (int i = 0; i < TRIPLE_BLOCKS * LLR_BEATS; i++)
+      llr_mem[slot * SLOT_LLR + i] = {32{4'h7}};
+    for (int i = 0; i < TRIPLE_BLOCKS * HD_BEATS; i++)
+      hd_mem[slot * SLOT_HD + i] = '0;
+
+    // Place each row in block j = index + 1, decoded by the partition of slot j
+    foreach (rows[index]) begin
+      block = index + 1;
+      for (int k = 0; k < 4; k++) begin
+        column = rows[index][1 + k] - 64;
+        beat = slot * SLOT_LLR + index * LLR_BEATS + 2 * rows[index][0] + column / 32;
+        llr_mem[beat][4 * (column % 32) +: 4] = values[k];
+      end
+      case_counter[slot][CORR_P0 + (block % 8) / 2] += 3;
+      case_counter[slot][CORR_TOTAL] += 3;
+    end
+    note($sformatf("case %s: %0d blocks, %0d corrected bits", case_name[slot], TRIPLE_BLOCKS,
+                   case_counter[slot][CORR_TOTAL]));
+  endtask
+
   // Prefixes of a stream that the decoder leaves unchanged are valid
   // streams of their own, which the sweeps use as short traffic.
   task automatic require_unchanged(input int slot);
@@ -310,6 +366,7 @@ module stc_slice_tb;
   int hd_total         = 0;
   int hd_count         = 0;
   int hd_stream_end    = 0;
+  logic hd_compare     = 1'b1;
   logic figure_open    = 1'b0;
   int last_cycles [0:MAX_BLOCKS];
   int last_count       = 0;
@@ -334,7 +391,7 @@ module stc_slice_tb;
     if (hd_valid && hd_ready) begin
       if (hd_count >= hd_total)
         fail($sformatf("hd_ beat beyond the %0d expected", hd_total));
-      if (hd_data !== hd_mem[hd_base + hd_count])
+      if (hd_compare && hd_data !== hd_mem[hd_base + hd_count])
         fail($sformatf("hd_data of block %0d row %0d is %h, expected %h", hd_count / HD_BEATS,
                        hd_count % HD_BEATS, hd_data, hd_mem[hd_base + hd_count]));
       if (hd_last !== (hd_count % HD_BEATS == HD_BEATS - 1))
@@ -380,6 +437,7 @@ module stc_slice_tb;
   logic llr_pausing      = 1'b0;
   logic llr_busy         = 1'b0;
   logic llr_abort        = 1'b0;
+  logic llr_random       = 1'b0;
 
   function automatic int idle_before(input int index);
     if (index == llr_pause_beat)
@@ -418,7 +476,7 @@ module stc_slice_tb;
         end else begin
           llr_pausing = 1'b0;
           llr_valid = 1'b1;
-          llr_data  = llr_mem[first + index];
+          llr_data  = llr_random ? random_beat() : llr_mem[first + index];
           llr_last  = (index % LLR_BEATS == LLR_BEATS - 1) ^ (index == llr_corrupt);
           llr_tag   = index;
         end
@@ -502,8 +560,12 @@ module stc_slice_tb;
       #(pclk_drive_ns);
       if (apb_abandon)
         return;
-      if (apb_done)
+      if (apb_done) begin
+        if (apb_waits < APB_WAIT_MIN)
+          fail($sformatf("APB %s of 0x%03h completed after %0d wait states, before the acknowledge can cross back",
+                         write ? "write" : "read", address, apb_waits));
         break;
+      end
       apb_waits = apb_waits + 1;
       if (apb_waits > APB_WAIT_LIMIT)
         fail($sformatf("APB %s of 0x%03h not completed within %0d wait states",
@@ -725,15 +787,16 @@ module stc_slice_tb;
     note("resets released");
   endtask
 
+  // Hold each reset for its minimum length from the interface description
   task automatic pulse_rst_n();
     rst_n = 1'b0;
-    #(5.0 * clk_period_ns);
+    #(real'(RST_N_CYCLES) * clk_period_ns);
     rst_n = 1'b1;
   endtask
 
   task automatic pulse_presetn();
     presetn = 1'b0;
-    #(4.0 * pclk_period_ns);
+    #(real'(PRESETN_CYCLES) * pclk_period_ns);
     presetn = 1'b1;
   endtask
 
@@ -850,6 +913,57 @@ module stc_slice_tb;
     wait (!llr_busy);
     flush_stream(1'b1, 1'b0);
     check_at_rest();
+  endtask
+
+  // Random channel values give about 250 corrected bits a block, far more
+  // than the cases, and carry each corrected-bit counter well into its
+  // upper part. Only the block counts and the hd_ framing are known for such
+  // a stream. The counters must rise in every read, add up at rest and pass
+  // counter_floor, or the stream was too short for its purpose.
+  task automatic stress_counters(input int blocks, input logic [31:0] counter_floor);
+    logic [31:0] value;
+    logic [31:0] sum;
+    logic error;
+    note($sformatf("%0d blocks of random channel values", blocks));
+    hd_compare = 1'b0;
+    llr_random = 1'b1;
+    hd_count = 0;
+    hd_total = blocks * HD_BEATS;
+    hd_stream_end = hd_total;
+    expect_final[BLOCKS_IN]  = expect_final[BLOCKS_IN] + 32'(blocks);
+    expect_final[BLOCKS_OUT] = expect_final[BLOCKS_OUT] + 32'(blocks);
+    for (int index = CORR_P0; index <= CORR_TOTAL; index++)
+      expect_final[index] = '1;
+    start_llr(0, blocks * LLR_BEATS);
+    read_during_traffic(150);
+    flush_stream(1'b1, 1'b0);
+    llr_random = 1'b0;
+    hd_compare = 1'b1;
+
+    // Take the counters at rest as the new base
+    sum = '0;
+    for (int index = 0; index < COUNTERS; index++) begin
+      apb_read(counter_address(index), value, error);
+      if (error || value < last_read[index])
+        fail($sformatf("%s after random blocks is %0d (pslverr %b), below an earlier read of %0d",
+                       counter_name[index], value, error, last_read[index]));
+      if (index < CORR_P0 && value !== expect_final[index])
+        fail($sformatf("%s after random blocks is %0d, expected %0d", counter_name[index], value,
+                       expect_final[index]));
+      if (index >= CORR_P0 && index < CORR_TOTAL) begin
+        if (value < counter_floor)
+          fail($sformatf("%s reached only %0d after random blocks, below %0d", counter_name[index], value,
+                         counter_floor));
+        sum = sum + value;
+      end
+      if (index == CORR_TOTAL && value !== sum)
+        fail($sformatf("CORR_TOTAL %0d is not the sum %0d of the partition counters", value, sum));
+      expect_final[index] = value;
+      last_read[index] = value;
+    end
+    note($sformatf("counters after random blocks: CORR_P0 to CORR_P3 %0d %0d %0d %0d, CORR_TOTAL %0d",
+                   last_read[CORR_P0], last_read[CORR_P0 + 1], last_read[CORR_P0 + 2], last_read[CORR_P0 + 3],
+                   last_read[CORR_TOTAL]));
   endtask
 
   // Access length of this clock pair, for the sweeps
@@ -1030,13 +1144,18 @@ module stc_slice_tb;
   task automatic test_reset_core();
     logic [31:0] data;
     logic error;
+    int out_before;
     load_case(0, "workload");
     load_case(1, "noiseless");
     power_on();
+
+    // Carry every upper counter part (bits 31 to 6) past 64, then clear it
+    stress_counters(72, 32'h1040);
     expect_case(0);
     hd_stall_percent = 0;
+    out_before = blocks_out_seen;
     start_llr(0, stream_blocks[0][0] * LLR_BEATS);
-    while (llr_busy && blocks_out_seen < 1)
+    while (llr_busy && blocks_out_seen < out_before + 1)
       clk_idle(16);
     clk_idle(random_range(0, 600));
     if (!llr_busy)
@@ -1160,6 +1279,10 @@ module stc_slice_tb;
       fail($sformatf("BLOCKS_IN read with rst_n at cycle %0d returned %0d", k, data));
     if (error && data !== 32'h0)
       fail($sformatf("failed read with rst_n at cycle %0d returned 0x%08h", k, data));
+    if (error)
+      sweep_refused = sweep_refused + 1;
+    else
+      sweep_served = sweep_served + 1;
 
     // Reset state, allowing a flush that landed after the release to end
     if (!write) begin
@@ -1180,8 +1303,13 @@ module stc_slice_tb;
     wait (!llr_busy);
   endtask
 
+  int sweep_refused = 0;
+  int sweep_served  = 0;
+
   // Write points flush an empty window. Read points find BLOCKS_IN 1 and
-  // FRAME_ERR set by a misplaced llr_last, which the reset must clear.
+  // FRAME_ERR set by a misplaced llr_last, which the reset must clear. Each
+  // sweep must see both outcomes: served before the reset or after it, and
+  // refused with pslverr while the core is in reset.
   task automatic test_sweep_core();
     int limit;
     load_case(1, "noiseless");
@@ -1196,8 +1324,13 @@ module stc_slice_tb;
         start_llr(SLOT_LLR, LLR_BEATS);
         wait (!llr_busy);
       end
+      sweep_refused = 0;
+      sweep_served  = 0;
       for (int k = 0; k <= limit; k++)
         sweep_core_point(k, write[0]);
+      note($sformatf("%0d accesses served, %0d refused in reset", sweep_served, sweep_refused));
+      if (sweep_refused == 0 || sweep_served == 0)
+        fail($sformatf("the rst_n sweep of an APB %s reached only one outcome", write ? "write" : "read"));
     end
     note("rst_n, then a normal stream");
     forget_core_state();
@@ -1331,7 +1464,15 @@ module stc_slice_tb;
       "sweep_core":  test_sweep_core();
       "sweep_apb":   test_sweep_apb();
       "reset_both":  test_reset_both();
-      "r1_column", "two_streams", "saturation": begin
+      "r1_column": begin
+        load_case(0, test_name);
+        load_triple_errors(1);
+        power_on();
+        hd_stall_percent = 5;
+        run_case(0, 150, 1'b0);
+        run_case(1, 150, 1'b0);
+      end
+      "two_streams", "saturation": begin
         load_case(0, test_name);
         power_on();
         hd_stall_percent = 5;
