@@ -14,6 +14,7 @@ RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(D
 export RTL_FILES
 
 OPENROAD := openroad -no_init -no_splash -exit
+PYTHON_EXE ?= python3
 SETTINGS := flow/platform.tcl flow/open.tcl flow/$(LEVEL)/settings.tcl
 SDC := $(wildcard constraints/$(LEVEL).sdc)
 PARTITION_VIEWS := build/stc_partition/views/stc_partition.lef \
@@ -22,12 +23,16 @@ PARTITION_VIEWS := build/stc_partition/views/stc_partition.lef \
 	build/stc_partition/views/stc_partition_fast.lib
 LEVEL_VIEWS := $(if $(filter stc_slice,$(LEVEL)),$(PARTITION_VIEWS))
 
-.PHONY: synth floorplan pdn place views ci ci-flow ci-model ci-early clean
+.PHONY: synth floorplan pdn place cts grt route gds views ci ci-flow ci-model ci-early clean
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 pdn: $(BUILD)/pdn.odb
 place: $(BUILD)/placed.odb
+cts: $(BUILD)/cts.odb
+grt: $(BUILD)/grt.odb
+route: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
 views: $(BUILD)/views/$(LEVEL).lef
 
 # Synthesis
@@ -49,17 +54,43 @@ $(BUILD)/pdn.odb: $(BUILD)/floorplan.odb flow/pdn.tcl flow/$(LEVEL)/grid.tcl
 $(BUILD)/placed.odb: $(BUILD)/pdn.odb $(SDC) flow/place.tcl
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/logs/place.log
 
-# Abstract and timing views, one corner a session
-$(BUILD)/views/$(LEVEL).lef: $(BUILD)/placed.odb $(SDC) flow/views.tcl
+# Clock tree, with the macros on the register tree
+$(BUILD)/cts.odb: $(BUILD)/placed.odb $(SDC) flow/cts.tcl
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/cts.log
+
+# Global routing and repair on its parasitics
+$(BUILD)/grt.odb: $(BUILD)/cts.odb $(SDC) flow/global_route.tcl
+	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(BUILD)/logs/global_route.log
+
+# Detailed routing and fill
+$(BUILD)/final.odb: $(BUILD)/grt.odb $(SDC) flow/detail_route.tcl
+	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BUILD)/logs/detail_route.log
+
+# Stream-out with the cell, SRAM and partition layouts
+GDS_LEFS = $(shell LEVEL=$(LEVEL) tclsh flow/gds_inputs.tcl lefs)
+GDS_FILES = $(shell LEVEL=$(LEVEL) tclsh flow/gds_inputs.tcl gds)
+$(BUILD)/final.gds: $(BUILD)/final.odb flow/gds.py flow/gds_inputs.tcl $(if $(filter stc_slice,$(LEVEL)),build/stc_partition/final.gds)
+	GDS_TOP=$(LEVEL) GDS_DEF=$(BUILD)/final.def GDS_OUT=$@ GDS_TECH=$(shell LEVEL=$(LEVEL) tclsh flow/gds_inputs.tcl tech) \
+		GDS_LEFS="$(GDS_LEFS)" GDS_FILES="$(GDS_FILES)" GDS_ALLOW_EMPTY="fake.*" \
+		$(PYTHON_EXE) flow/gds.py 2>&1 | tee $(BUILD)/logs/gds.log
+
+# Abstract and timing views of the routed database, one corner a session
+$(BUILD)/views/$(LEVEL).lef: $(BUILD)/final.odb $(SDC) flow/views.tcl
 	@mkdir -p $(BUILD)/views
 	VIEW_CORNER=fast $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_fast.log
 	VIEW_CORNER=typical $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_typical.log
 	VIEW_CORNER=slow $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_slow.log
 
+# The slice asks the partition's own make for its views and GDS every
+# time, so that a changed partition reaches the top
 ifeq ($(LEVEL),stc_slice)
-$(PARTITION_VIEWS):
+$(PARTITION_VIEWS) &: FORCE
 	$(MAKE) views LEVEL=stc_partition
+build/stc_partition/final.gds: FORCE
+	$(MAKE) gds LEVEL=stc_partition
 endif
+.PHONY: FORCE
+FORCE:
 
 # Flow checks on the placed partition
 ci-flow:
@@ -90,3 +121,46 @@ ci: ci-model
 
 clean:
 	rm -rf $(BUILD)
+
+# Sign-off of both levels from a clean checkout to GDS, then the own
+# checks. Each part runs even when an earlier one fails, and make reports
+# every failure at the end.
+.PHONY: signoff signoff-stc_partition signoff-stc_slice signoff-checks check-xstate check-write-masks check-flat
+signoff:
+	$(MAKE) -k signoff-stc_partition signoff-stc_slice signoff-checks
+
+signoff-stc_partition:
+	$(MAKE) gds views LEVEL=stc_partition
+	signoff run signoff/stc_partition.toml
+
+signoff-stc_slice:
+	$(MAKE) gds LEVEL=stc_slice
+	signoff run signoff/stc_slice.toml
+
+# Own checks on the final databases and netlists: scan shift, four-state
+# power-up, floorplan, SLVT share and chain targets, the write mask
+# structure after routing, and flat timing from sign-off's netlists and
+# parasitics
+CHECK_LOGS := build/checks
+signoff-checks:
+	@mkdir -p $(CHECK_LOGS)
+	$(MAKE) -k check-scan-stc_partition check-scan-stc_slice check-xstate check-targets-stc_partition \
+		check-targets-stc_slice check-write-masks check-flat
+
+check-scan-%:
+	tests/scan/run.sh $* 2>&1 | tee $(CHECK_LOGS)/scan_$*.log
+
+check-xstate:
+	tests/xstate/run.sh 2>&1 | tee $(CHECK_LOGS)/xstate.log
+
+check-targets-%:
+	for script in final_floorplan threshold_share scan_chains; do \
+		LEVEL=$* $(OPENROAD) flow/checks/$$script.tcl 2>&1 | tee $(CHECK_LOGS)/$${script}_$*.log || status=1; \
+	done; exit $${status:-0}
+
+check-write-masks:
+	LEVEL=stc_partition CHECK_DB=build/stc_partition/final.odb $(OPENROAD) flow/checks/write_masks.tcl \
+		2>&1 | tee $(CHECK_LOGS)/write_masks_final.log
+
+check-flat:
+	flow/flat/run.sh 2>&1 | tee $(CHECK_LOGS)/flat.log

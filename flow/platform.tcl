@@ -39,3 +39,8 @@ set tie_low {TIELOx1_ASAP7_75t_L L}
 set buffer_cell BUFx2_ASAP7_75t_L
 set rc_script $platform_dir/setRC.tcl
 set tracks_script $platform_dir/openRoad/make_tracks.tcl
+set rcx_rules $platform_dir/rcx_patterns.rules
+set klayout_tech $platform_dir/KLayout/asap7.lyt
+set cell_gds [list \
+    $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds \
+    $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds]

@@ -1,15 +1,30 @@
 # Abstract and timing views
 source flow/open.tcl
-read_db $build/placed.odb
+set database $build/final.odb
+if {[info exists ::env(VIEW_DB)]} {
+    set database $::env(VIEW_DB)
+}
+read_db $database
 
-# Read the constraints without a driver on the clock port, so that the
-# view's arcs do not carry that driver's delay
+# Read the constraints without drivers on the ports, because
+# write_timing_model would add a driver's delay to every arc of the view
 set ::writing_views 1
+set ::clock_tree_built 1
 foreach sdc $sdc_files {
     read_sdc $sdc
 }
-source $rc_script
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+
+# Extract the routed parasitics, or estimate them for early views of an
+# unrouted database
+if {[file tail $database] eq "final.odb"} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $rcx_rules
+} else {
+    source $rc_script
+    estimate_parasitics -placement
+    puts "views: early views from $database with estimated parasitics"
+}
 
 # The model would otherwise hold the source latency
 set_clock_latency -source 0 [all_clocks]

@@ -55,3 +55,15 @@ set max_routing_layer M5
 set min_clock_layer M4
 set slvt_share_limit 28
 set thread_count 8
+
+# Clock tree
+set sram_masters {fakeregfile_64x64}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_cluster_size 24
+set clock_cluster_diameter 40
+set hold_margin 5.0
+
+# Routing
+set layer_adjustments {M2 0.4 M3 0.4 M4 0.4 M5 0.4}
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -141,7 +141,7 @@ proc centroid {iterms} {
 proc drive_group {iterms master name} {
     set block [ord::get_db_block]
     set buffer [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     foreach iterm $iterms {
         $iterm disconnect
         $iterm connect $net

@@ -1,0 +1,45 @@
+# Global routing and repair
+source flow/open.tcl
+read_db $build/cts.odb
+set ::clock_tree_built 1
+foreach sdc $sdc_files {
+    read_sdc $sdc
+}
+source $rc_script
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set block [ord::get_db_block]
+set started [clock seconds]
+set reports $build/reports
+
+# Keep part of each layer's tracks for the detailed router's pin access
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Route
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+puts "global_route: routed after [expr {[clock seconds] - $started}] s"
+
+# Repair on the routed parasitics, then route the changes
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+puts "global_route: repaired after [expr {[clock seconds] - $started}] s"
+
+# Report
+check_placement
+global_connect
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} > $reports/grt_setup.rpt
+report_checks -path_delay min -group_path_count 5 -fields {slew capacitance fanout} > $reports/grt_hold.rpt
+report_design_area
+puts [format "global_route: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
+    [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+
+write_db $build/grt.odb
