@@ -46,6 +46,53 @@ foreach {slot y} [list a $north_y b $south_y] {
     }
 }
 
+# Cut the rows of the bank bands beside the pin gaps. Wires there can
+# leave a pocket only upward, because the banks block M2 and M4 on both
+# sides, and the global router overflowed over the banks next to cells
+# placed in such pockets. Without rows these strips get no taps either.
+proc cut_rows_across {left bottom right top} {
+    set block [ord::get_db_block]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMax] <= $bottom || [$box yMin] >= $top || [$box xMax] <= $left || [$box xMin] >= $right} {
+            continue
+        }
+        set site [$row getSite]
+        set site_width [$site getWidth]
+        set name [$row getName]
+        set origin [lindex [$row getOrigin] 0]
+        set y [lindex [$row getOrigin] 1]
+        set orient [$row getOrient]
+        set end [$box xMax]
+        odb::dbRow_destroy $row
+        set west_sites [expr {($left - $origin) / $site_width}]
+        if {$west_sites > 0} {
+            odb::dbRow_create $block ${name}_west $site $origin $y $orient HORIZONTAL $west_sites $site_width
+        }
+        set east_origin [expr {$origin + (($right - $origin + $site_width - 1) / $site_width) * $site_width}]
+        set east_sites [expr {($end - $east_origin) / $site_width}]
+        if {$east_sites > 0} {
+            odb::dbRow_create $block ${name}_east $site $east_origin $y $orient HORIZONTAL $east_sites $site_width
+        }
+    }
+}
+
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach {slot y} [list a $north_y b $south_y] {
+    set edges [list [expr {round($core_left * $dbu)}]]
+    foreach inst [slot_banks $slot] {
+        set box [$inst getBBox]
+        lappend edges [$box xMin] [$box xMax]
+    }
+    lappend edges [expr {round($core_right * $dbu)}]
+    foreach {left right} [list \
+        [lindex $edges 0] [lindex $edges 1] \
+        [lindex $edges 4] [lindex $edges 5] \
+        [lindex $edges 8] [lindex $edges 9]] {
+        cut_rows_across $left [expr {round($y * $dbu)}] $right [expr {round(($y + $macro_height) * $dbu)}]
+    }
+}
+
 # Ring pins: the previous partition on the west edge, the next one on the
 # east edge, each link at one height on both edges so that a hop across
 # the channel is a straight M4 wire
