@@ -143,7 +143,8 @@ two registers.
 counters, the flush state and the partitions. ``llr_ready`` and ``hd_valid``
 are 0 from the second rising edge of ``clk`` after ``rst_n`` falls (the
 third when ``rst_n`` falls within the synchronizer's setup time of an edge),
-and a transfer counts only at an edge where they were 1. The SRAM contents are not
+and a transfer counts only at an edge where they were 1. ``hd_last`` is 0 from
+the same edge. The SRAM contents are not
 cleared, and a new stream starts after the release. An APB access in progress
 completes: if it reached the core before the reset, with its normal result,
 and otherwise with ``apb_pslverr`` and read data 0.

@@ -258,9 +258,18 @@ module stc_drain_collector (
     end
   end
 
+  // Reset the frame flag, so that it is known from the end of reset
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      hd_last <= 1'b0;
+    end else if (out_load) begin
+      hd_last <= skid_empty ? fetch_beat[64] : skid[skid_read][64];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (out_load) begin
-      {hd_last, hd_data} <= skid_empty ? fetch_beat : skid[skid_read];
+      hd_data <= skid_empty ? fetch_beat[63:0] : skid[skid_read][63:0];
     end
   end
 
