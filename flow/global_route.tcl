@@ -28,7 +28,11 @@ repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 global_route -start_incremental
-detailed_placement
+if {[info exists legalize_displacement]} {
+    detailed_placement -max_displacement $legalize_displacement
+} else {
+    detailed_placement
+}
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
 puts "global_route: repaired after [expr {[clock seconds] - $started}] s"
 

@@ -98,9 +98,7 @@ puts "place: repair_timing done after [expr {[clock seconds] - $started}] s"
 
 # Legalize and connect the supply pins of new cells
 if {$level eq "stc_slice"} {
-    # Repeaters on the wires across the partitions land over the blocks,
-    # up to 53 um from a channel and 65 um below the north band
-    detailed_placement -max_displacement {120 130}
+    detailed_placement -max_displacement $legalize_displacement
 
     # Those moves cost up to 140 ps, so setup is repaired once more on the
     # legal places

@@ -65,5 +65,5 @@ set clock_cluster_diameter 40
 set hold_margin 5.0
 
 # Routing
-set layer_adjustments {M2 0.4 M3 0.4 M4 0.4 M5 0.4}
+set layer_adjustments {M2 0.2 M3 0.2 M4 0.2 M5 0.2}
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

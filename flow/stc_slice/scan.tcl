@@ -108,6 +108,12 @@ for {set chain 0} {$chain < 8} {incr chain} {
         error "scan: P3's scan_out\[$chain\] drives no net"
     }
     thread_chain $head [serpentine $band] "scan_out\[$chain\]"
+
+    # Rename P3's output net, which kept the port's name, because
+    # write_verilog would join a net of that name to the port again
+    if {[$head getName] eq "scan_out\[$chain\]"} {
+        $head rename "partition_3_scan_out_$chain"
+    }
     puts "scan: chain $chain holds four partition chains and [llength $band] registers"
 }
 

@@ -98,11 +98,18 @@ set max_routing_layer M7
 set min_clock_layer M4
 set thread_count 8
 
+# Legalization after placement. Repeaters on the wires across the
+# partitions land over the blocks, up to 53 um from a channel and 65 um
+# below the north band.
+set legalize_displacement {120 130}
+
 # Clock tree
 set sram_masters {fakeram7_128x64}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_cluster_size 24
+set block_masters {stc_partition}
+set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_cluster_diameter 40
 set hold_margin 5.0
 
