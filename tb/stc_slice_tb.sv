@@ -915,6 +915,83 @@ module stc_slice_tb;
     check_at_rest();
   endtask
 
+  // Flush requested in the middle of a block of an unchanged case. The
+  // block in progress must complete, no later beat may be taken, and exactly
+  // the blocks taken must leave on hd_, as a stream of their own. A second
+  // FLUSH while the first is busy must change nothing.
+  task automatic flush_mid_block(input int slot);
+    logic [31:0] status;
+    int base;
+    int started_before;
+    int started_after;
+    int blocks;
+    int flush_cycle;
+    int start;
+    require_unchanged(slot);
+    figure_open   = 1'b0;
+    hd_base       = slot * SLOT_HD;
+    hd_total      = case_total[slot] * HD_BEATS;
+    hd_count      = 0;
+    hd_stream_end = hd_total;
+    base = llr_taken;
+    start_llr(slot * SLOT_LLR, case_total[slot] * LLR_BEATS);
+
+    // Wait for the first beat of the fourth block
+    start = clk_cycle;
+    while (llr_taken - base < 3 * LLR_BEATS + 1) begin
+      clk_idle(1);
+      if (clk_cycle - start > FLUSH_LIMIT)
+        fail($sformatf("only %0d llr_ beats taken before the flush point", llr_taken - base));
+    end
+
+    // Request the flush twice, the second while the first is busy
+    started_before = (llr_taken - base + LLR_BEATS - 1) / LLR_BEATS;
+    apb_write(ADDR_CONTROL, CONTROL_FLUSH, 1'b0);
+    flush_cycle = clk_cycle;
+    started_after = (llr_taken - base + LLR_BEATS - 1) / LLR_BEATS;
+    apb_write(ADDR_CONTROL, CONTROL_FLUSH, 1'b0);
+    note($sformatf("FLUSH written twice in mid-block, %0d to %0d blocks started", started_before, started_after));
+
+    // Let the block in progress complete, then stop offering beats
+    while ((llr_taken - base) % LLR_BEATS != 0) begin
+      clk_idle(1);
+      if (clk_cycle - flush_cycle > LLR_WAIT_LIMIT)
+        fail($sformatf("the block in progress stopped at beat %0d after the flush", (llr_taken - base) % LLR_BEATS));
+    end
+    blocks = (llr_taken - base) / LLR_BEATS;
+    stop_llr();
+    if (blocks < started_before || blocks > started_after)
+      fail($sformatf("%0d blocks taken through a flush, expected %0d to %0d", blocks, started_before,
+                     started_after));
+    flush_ready_cycle = -1;
+    flush_watch = 1'b1;
+
+    // Poll until the window restarts, with llr_ready held at 0
+    forever begin
+      start = clk_cycle;
+      read_status(status);
+      if (!status[FLUSH_BUSY])
+        break;
+      if (flush_ready_cycle >= 0 && flush_ready_cycle < start)
+        fail("llr_ready is 1 while the flush is busy after the block in progress");
+      if (clk_cycle - flush_cycle > FLUSH_LIMIT)
+        fail($sformatf("flush still busy after %0d cycles", clk_cycle - flush_cycle));
+      pclk_idle(random_range(0, 3));
+    end
+    flush_watch = 1'b0;
+    if (llr_taken - base != blocks * LLR_BEATS)
+      fail($sformatf("%0d llr_ beats taken during the flush, beyond %0d blocks", llr_taken - base, blocks));
+
+    // Expect exactly the blocks taken
+    hd_total      = blocks * HD_BEATS;
+    hd_stream_end = hd_total;
+    expect_final[BLOCKS_IN]  = expect_final[BLOCKS_IN] + 32'(blocks);
+    expect_final[BLOCKS_OUT] = expect_final[BLOCKS_OUT] + 32'(blocks);
+    note($sformatf("flush in mid-block done after %0d cycles, %0d blocks", clk_cycle - flush_cycle, blocks));
+    wait_hd_done();
+    check_at_rest();
+  endtask
+
   // Random channel values give about 250 corrected bits a block, far more
   // than the cases, and carry each corrected-bit counter well into its
   // upper part. Only the block counts and the hd_ framing are known for such
@@ -1373,6 +1450,11 @@ module stc_slice_tb;
     frame_clear_cycle = clk_cycle;
     frame_err_known = 1'b1;
     check_at_rest();
+
+    // Flush in mid-block, then a fresh stream
+    llr_corrupt = -1;
+    flush_mid_block(1);
+    run_prefix(1, 2);
   endtask
 
   // Each point starts from the stream of the point before, cut at a random

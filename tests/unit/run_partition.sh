@@ -3,7 +3,7 @@
 set -eu
 cd "$(dirname "$0")/../.."
 
-build=build/partition/unit
+build=${UNIT_OUT:-build/partition/unit}
 seeds="${SEEDS:-1 2 3}"
 mkdir -p "$build"
 

@@ -107,6 +107,10 @@ module stc_partition_tb;
   bit         drain_expected;
   int         drain_slot;
   int         expected_writes [SLOTS];
+  int         ring_reads [PARTITIONS];
+  int         ring_writebacks [PARTITIONS];
+  int         expected_ring_reads [PARTITIONS];
+  int         expected_ring_writebacks [PARTITIONS];
   logic [3:0] phase_block [SIZE][SIZE];
 
   function automatic void fail(input string message);
@@ -247,6 +251,13 @@ module stc_partition_tb;
                              dut.u_decoder.out_flips_col_a, dut.u_decoder.out_flips_row_a,
                              dut.u_decoder.out_flips_col_b, dut.u_decoder.out_flips_row_b);
         watch_stat(partition, stat_valid[partition], stat_flips[partition]);
+      end
+    end
+
+    // Watch the ring ports, including the first cycles after reset
+    always @(posedge clk) begin
+      if (rst_n) begin
+        watch_ring(partition, ring_rd_valid[partition], ring_wb_valid[partition], ring_wb_en[partition]);
       end
     end
   end
@@ -424,6 +435,25 @@ module stc_partition_tb;
     expected = expected_stats[partition].pop_front();
     if (int'(flips) != expected) begin
       fail($sformatf("P%0d reports %0d flips, expected %0d", partition, flips, expected));
+    end
+  endfunction
+
+  // Count the ring quarters, which only phase X sends, and check the column
+  // half's write enables against the slot it belongs to
+  function automatic void watch_ring(input int partition, input logic read_valid, input logic writeback_valid,
+                                     input logic [1:0] writeback_enable);
+    logic enable;
+    if (read_valid) begin
+      ring_reads[partition]++;
+    end
+    if (!writeback_valid) begin
+      return;
+    end
+    ring_writebacks[partition]++;
+    enable = phase_slot_wen[(2 * partition + SLOTS - 1) % SLOTS];
+    if (!phase_x || writeback_enable !== {2{enable}}) begin
+      fail($sformatf("P%0d ring writeback in phase %s with enables %b, slot %0d write enable %b", partition,
+                     phase_x ? "X" : "L", writeback_enable, (2 * partition + SLOTS - 1) % SLOTS, enable));
     end
   endfunction
 
@@ -624,6 +654,12 @@ module stc_partition_tb;
         expected_writes[row] += int'(slot_wen[row]);
         expected_writes[column] += int'(slot_wen[column]);
       end
+      if (x && pair_en[(partition + 1) % PARTITIONS]) begin
+        expected_ring_reads[partition] += 4 * PAIRS;
+      end
+      if (x && pair_en[partition]) begin
+        expected_ring_writebacks[partition] += 4 * PAIRS;
+      end
     end
 
     // Pulse the command; the fields are random outside the pulse
@@ -749,6 +785,10 @@ module stc_partition_tb;
                 1'b0, 0, 0, round % 3 == 0 ? MINIMUM_PERIOD : $urandom_range(MINIMUM_PERIOD, 170), 1'b0, 0);
     end
 
+    // Leave every other partition idle, so that its neighbour must not read for it
+    add_phase("decode noise, cross, alternate pairs", 1'b1, 4'b0101, 8'hff, 1'b0, 0, LOAD_EMPTY, 1'b0, 0, 0, 148,
+              1'b0, 0);
+
     // Load phases as the window runs them, with and without a drain
     for (int round = 0; round < 4; round++) begin
       slot = round % 2 == 0 ? 2 * $urandom_range(0, 3) + 1 : 2 * $urandom_range(0, 3);
@@ -796,6 +836,21 @@ module stc_partition_tb;
     repeat (SETTINGS_DELAY) @(posedge clk);
     begin_phase(1'b0, 4'b0000, 8'h00, 1'b0, 0, LOAD_EMPTY, 1'b0);
     check_phases(1'b0);
+
+    // Check the ring quarter counts of the whole run
+    for (int partition = 0; partition < PARTITIONS; partition++) begin
+      if (ring_reads[partition] != expected_ring_reads[partition]) begin
+        fail($sformatf("P%0d sent %0d ring read quarters, expected %0d", partition, ring_reads[partition],
+                       expected_ring_reads[partition]));
+      end
+      if (ring_writebacks[partition] != expected_ring_writebacks[partition]) begin
+        fail($sformatf("P%0d sent %0d ring writeback quarters, expected %0d", partition,
+                       ring_writebacks[partition], expected_ring_writebacks[partition]));
+      end
+    end
+    $display("ring read quarters %0d %0d %0d %0d, ring writeback quarters %0d %0d %0d %0d",
+             ring_reads[0], ring_reads[1], ring_reads[2], ring_reads[3],
+             ring_writebacks[0], ring_writebacks[1], ring_writebacks[2], ring_writebacks[3]);
     $display("phases %0d, pairs decoded %0d, flip reports %0d (%0d flips), bank reads %0d, bank writes %0d, read-write collisions %0d",
              phases, decoded_pairs, stat_reports, total_flips, total_reads, total_writes, collisions);
     if (errors != 0) begin
