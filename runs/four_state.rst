@@ -17,6 +17,7 @@ command                                       outcome                      expec
 ``vvp -n xstate.vvp +core_reset_edges=6``     29 of 29 known               pass       27
 ``run.sh --skip-reset rst_n``                 ``XSTATE FAIL``, 2 of 29     fail       60
 ``run.sh --skip-reset presetn``               ``XSTATE FAIL``, 0 of 29     fail       65
+``run.sh`` after the ``hd_last`` reset        ``XSTATE PASS``, 29 of 29    pass       51
 ============================================  ===========================  =========  ========
 
 The second run reused the bench compiled by the first and lengthened
@@ -27,11 +28,15 @@ Default run
 
 With both resets at their minimum lengths, ``hd_last`` was unknown in 1 of
 639 samples, at 4.440 ns, the first sample after the ``rst_n`` release. The
-other 28 signals were known in every sample. This is a miss, and it stays
-open. ``hd_last`` has no reset. It is loaded from ``fetch_last``, which
+other 28 signals were known in every sample. ``hd_last`` had no reset. It is loaded from ``fetch_last``, which
 follows ``read_row`` and ``send_row``, so it becomes known three ``clk``
 edges after ``send_row`` is reset, one edge later than the minimum ``rst_n``
 length allows.
+
+The drain collector now clears ``hd_last`` with the core reset, and the
+interface description states it. The last run in the table is on the top's
+netlist synthesized from that RTL, with the same partition netlist, and
+all 29 signals were known in every sample.
 
 The register file models reported 272 unknown write enables after the
 ``rst_n`` release, the last at 11,988 ps, and none later. In a waveform
