@@ -107,7 +107,7 @@ ci-model:
 
 # Sources, bench and mutants at each level
 ci-function-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants --out build/ci/$*_function
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out build/ci/$*_function
 
 # Constraints and taps before routing: the partition on its placed
 # database, the top on its synthesized netlist

@@ -109,6 +109,16 @@ if {$mode eq "flow"} {
     set_multicycle_path 2 -setup -from [get_ports scan_en]
     # Flow view only: keep the hold check of scan enable at the launch edge
     set_multicycle_path 1 -hold -from [get_ports scan_en]
+
+    # Flow view only: time scan enable into the pclk registers from a pclk
+    # arrival of its own. Its clk arrival would reach them through the APB
+    # crossing's bound, which counts the core tree's 530 ps against them.
+    set_input_delay {*}$apb_outside -max 0.0 -add_delay [get_ports scan_en]
+    set_input_delay {*}$apb_outside -min 0.0 -add_delay [get_ports scan_en]
+    # Flow view only: scan enable against pclk registers, timed by the line above
+    set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
+    # Flow view only: scan enable against clk registers, timed by its clk arrival
+    set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
 }
 
 # Both resets are asynchronous and pass two synchronizer registers in

@@ -12,8 +12,6 @@ set reports $build/reports
 
 # Route on the guides that the global route left in the database
 detailed_route \
-    -bottom_routing_layer $min_routing_layer \
-    -top_routing_layer $max_routing_layer \
     -output_drc $reports/route_drc.rpt \
     -drc_report_iter_step 5 \
     -verbose 1

@@ -26,7 +26,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+
+# Leave hold to the tree's repair and the routed database. On the global
+# route's estimates the partition showed 1,067 hold misses at the load
+# inputs, and their repair, which legalizes and reroutes after every
+# pass, had not ended after 85 minutes.
 global_route -start_incremental
 if {[info exists legalize_displacement]} {
     detailed_placement -max_displacement $legalize_displacement

@@ -31,11 +31,13 @@ set partition_pitch [expr {$partition_width + $channel_width}]
 set partition_margin 2.16
 
 # Long arm: four partitions, three channels and a margin at each end. A
-# band of 6.48 um above the partitions holds 2 um of halo, twelve rows and
-# the core margin. Without it the feedthrough buffers and tie cells on
-# the partitions' north pins have no row to go to, and global placement
-# does not converge.
-set north_band 6.48
+# band of 17.28 um above the partitions holds the halo, rows for the
+# feedthrough buffers and tie cells on the partitions' north pins, and
+# horizontal tracks on M2 and M4. Over the partitions M6 is the only
+# horizontal layer, and the wrap link, the drain buses and the load bus
+# turning north at the inner corner overflowed it by up to 85 tracks with
+# a band of 6.48 um.
+set north_band 17.28
 set die_width [expr {2 * $partition_margin + 4 * $partition_width + 3 * $channel_width}]
 set arm_height [expr {$partition_margin + $partition_height + $north_band}]
 
@@ -114,5 +116,6 @@ set clock_cluster_diameter 40
 set hold_margin 5.0
 
 # Routing
-set layer_adjustments {M2 0.4 M3 0.4 M4 0.4 M5 0.4 M6 0.3 M7 0.3}
+# M6 and M7 carry no cell pins, so they keep less in reserve
+set layer_adjustments {M2 0.2 M3 0.2 M4 0.2 M5 0.2 M6 0.1 M7 0.1}
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
