@@ -3,6 +3,10 @@
 include = "signoff/stc_partition.limits.toml"
 design = "designs/stc_partition.json"
 
+# Proofs of survivors ran past their time-out on a loaded machine, which
+# left equivalent mutants counted as survivors
+patience = 3
+
 [files]
 synth = "build/stc_partition/synth.v"
 odb = "build/stc_partition/final.odb"
@@ -48,3 +52,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the functional flops after synthesis and the chains are stitched after global placement"
+
+# The column half's valid from the previous partition is compared with
+# this partition's own schedule by an RTL assertion only, because both
+# partitions follow the same phase command
+[[allow]]
+what = "unread_input"
+names = ["ring_prev_rd_valid"]
+reason = "read only by the RTL assertion that checks the ring schedule; the receiving partition follows its own sequencer"

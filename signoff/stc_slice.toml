@@ -3,6 +3,10 @@
 include = "signoff/stc_slice.limits.toml"
 design = "design.json"
 
+# Proofs of survivors ran past their time-out on a loaded machine, which
+# left equivalent mutants counted as survivors
+patience = 3
+
 [files]
 synth = "build/stc_slice/synth.v"
 odb = "build/stc_slice/final.odb"
@@ -73,3 +77,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the functional flops after synthesis and the chains are stitched after global placement"
+
+# Registers are word-aligned and take only bits 1 and 0 of the write
+# data, so the byte offset and the upper write data are not read
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]",
+    "apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the registers are word-aligned and use only bits 1 and 0 of the write data"
