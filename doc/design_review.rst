@@ -114,8 +114,9 @@ Findings
      - The flow's ``check_setup -no_clock``, and a count of the register data
        and scan inputs that no timing path reaches, which must be zero. The
        count is needed because ``check_setup -no_clock`` does not list a
-       register behind a gate that case analysis holds open. Sign-off hold in
-       shift at FF. Planned.
+       register behind a gate that case analysis holds open. Passed in the
+       flow and func modes on the placed partition. Sign-off hold in shift
+       at FF: see the first sign-off run.
    * - R7
      - If both codewords' write enables come from the pair's valid, synthesis
        merges them and folds each macro's 64 mask bits into four terms. The
@@ -132,9 +133,9 @@ Findings
      - The R7 structure check on the synthesized and the placed partition
        (16 distinct drivers of each macro's write mask, two enable registers
        per write path), run on the placed partition in continuous
-       integration: passed. The same check on the synthesized netlist and
-       the ECO run's count of added and moved instances per partition,
-       against 200: planned.
+       integration: passed, and on the routed partition: passed. The same
+       check on the synthesized netlist and the ECO run's count of added
+       and moved instances per partition, against 200: planned.
    * - R8
      - In shift, the SRAM enables and addresses carry shift data, so a macro
        reads and writes one address in the same cycle about once in 256
@@ -144,7 +145,9 @@ Findings
      - Each ``stc_sram_2p64x64`` holds its read enable low while ``scan_en``
        is high (specification, section Test).
      - The scan shift simulation through every chain, with the models'
-       collision check on. Planned.
+       collision check on. Passed on the placed netlists of both levels (8
+       and 9 chains), and a copy with one read enable tied high failed on
+       the collision as it must.
    * - R9
      - Merging 32 new magnitudes into the three least reliable positions
        takes about 23 gate levels (900 to 1,000 ps in LVT at SS) against
@@ -190,7 +193,10 @@ These cases also fail under the plan as first written.
        ``scan_en`` free, and fails on any violation or on a scan register
        whose scan input has no timed path (specification, section Scan and
        test).
-     - That script, planned with the routed flow.
+     - Sign-off's own shift mode, which times the registers behind clock
+       gates held open by ``scan_en`` (the tool passes the edge where
+       OpenSTA does not), at SS and FF on extracted parasitics. No own
+       script is written. See the first sign-off run.
    * - C2
      - After a flush the sequencer would carry on from its last state, so the
        next stream starts without ``B(0)`` and its first block is skipped as
@@ -220,4 +226,6 @@ These cases also fail under the plan as first written.
        (8 x 2.0 mW) plus its logic power from the sustained workload, drawn
        at its M5 supply pins. The analysis fails if any partition has zero
        load (specification, section Power).
-     - The top's sign-off power and drop checks. Not run yet, planned.
+     - The top's sign-off power and drop checks, in which each partition
+       counts with the power of its own sign-off run. See the first
+       sign-off run.

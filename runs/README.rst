@@ -5,17 +5,22 @@ Each row is one run of the flow from a clean build directory. Slack is at
 SS (0.63 V, 100 C) with 5% OCV derates, 25 ps setup uncertainty, scan flops and clock gates, ideal clocks before the clock tree.
 Hold is not judged before the clock tree. Overflow is the global placer's
 share of overflowed routing tiles in its last routability iteration, or its
-final overflow where it ran none. The top's cell count is its own standard
-cells, and its area the L's die area. DRC is not reached before routing.
+final overflow where it ran none, and for a routed run the global router's
+total overflow. The slack of a routed run is the flow's own report on one
+extraction, and hold is in ps. The top's cell count is its own standard
+cells, and its area the L's die area. DRC is not reached before routing. The routed runs left 4,438 (partition)
+and 371 (top) violations after the router's third pass.
 
-======================  =============  =========  =========  ========  =======  ====  ========  ============  ==========
-run                     level          LIST_SIZE  stage      WNS (ps)  TNS      hold  overflow  cells         area (um2)
-======================  =============  =========  =========  ========  =======  ====  ========  ============  ==========
-partition-l8-place      stc_partition  8          placement  -152.0    -462 ns  n/a   10.8%     40,924        7,533
-partition-l4-place      stc_partition  4          placement  +0.5      0        n/a   n/a       25,845        5,799
-partition-l8-place-2    stc_partition  8          placement  +5.4      0        n/a   n/a       28,539        6,024
-slice-place             stc_slice      8          placement  +2.7      0        n/a   0.24      12,543 (top)  64,009
-======================  =============  =========  =========  ========  =======  ====  ========  ============  ==========
+======================  =============  =========  =========  ========  =======  =====  ========  ============  ==========
+run                     level          LIST_SIZE  stage      WNS (ps)  TNS      hold   overflow  cells         area (um2)
+======================  =============  =========  =========  ========  =======  =====  ========  ============  ==========
+partition-l8-place      stc_partition  8          placement  -152.0    -462 ns  n/a    10.8%     40,924        7,533
+partition-l4-place      stc_partition  4          placement  +0.5      0        n/a    n/a       25,845        5,799
+partition-l8-place-2    stc_partition  8          placement  +5.4      0        n/a    n/a       28,539        6,024
+slice-place             stc_slice      8          placement  +2.7      0        n/a    0.24      12,543 (top)  64,009
+partition-route         stc_partition  8          routing    +87.6     0        -34.0  0         33,398        6,430
+slice-route             stc_slice      8          routing    +122.9    0        -46.3  0         13,068 (top)  68,563
+======================  =============  =========  =========  ========  =======  =====  ========  ============  ==========
 
 Area is the placed standard-cell and macro area of a partition, and the die
 area of the top's L.
@@ -28,3 +33,9 @@ Records
 * ``partition-l8-place-2.rst``: reworked decoder, LIST_SIZE 8 again, met.
 * ``slice-place.rst``: the L-shaped top with four partitions, met.
 * ``mutants.rst``: the bench's mutant runs and their survivors.
+* ``partition-route.rst``: the partition through the clock tree, routing and
+  GDS.
+* ``slice-route.rst``: the top through the clock tree, routing and GDS.
+* ``signoff-first.rst``: the first whole sign-off runs of both levels.
+* ``scan_shift.rst``, ``four_state.rst``, ``flat_timing.rst`` and
+  ``targets.rst``: the project's own checks.
