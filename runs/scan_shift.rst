@@ -76,3 +76,23 @@ Not run
 
 Neither level was run on its routed netlist (``build/<level>/final.v``),
 which did not exist yet.
+
+Final netlists
+--------------
+
+The same script ran without options on the routed netlists
+(``build/stc_partition/final.v`` and ``build/stc_slice/final.v``) of
+``partition-route`` and ``slice-route``, while both sign-off runs shared the
+machine.
+
+============================  ======================  ========
+command                       outcome                 time (s)
+============================  ======================  ========
+``run.sh stc_partition``      ``SCAN PASS``, 8 of 8   242
+``run.sh stc_slice``          ``SCAN PASS``, 9 of 9   1,085
+============================  ======================  ========
+
+The trace found 4,476 scan flops in the partition and 20,599 in the slice,
+every one on an intact chain, with the chain lengths of the placed run. No
+SRAM model flagged a collision. The negative runs were not repeated on the
+routed netlists.
