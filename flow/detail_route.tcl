@@ -11,10 +11,15 @@ set started [clock seconds]
 set reports $build/reports
 
 # Route on the guides that the global route left in the database
+set route_options {}
+if {[info exists detail_route_end_iteration]} {
+    lappend route_options -droute_end_iter $detail_route_end_iteration
+}
 detailed_route \
     -output_drc $reports/route_drc.rpt \
-    -drc_report_iter_step 5 \
-    -verbose 1
+    -drc_report_iter_step 1 \
+    -verbose 1 \
+    {*}$route_options
 puts "detail_route: routed after [expr {[clock seconds] - $started}] s"
 
 # Check antennas. The technology LEF has no antenna rules, so this reports

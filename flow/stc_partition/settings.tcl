@@ -66,4 +66,8 @@ set hold_margin 5.0
 
 # Routing
 set layer_adjustments {M2 0.2 M3 0.2 M4 0.2 M5 0.2}
+# The detailed router stops after its third pass. The full run had 4,800
+# violations after the third pass and 4,400 after the fourth, in 95
+# minutes, so the rest is left to closure.
+set detail_route_end_iteration 2
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
