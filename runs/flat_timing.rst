@@ -288,3 +288,34 @@ Not checked yet:
 * the insertion delay and skew with a clock tree at both levels,
 * the run time and memory with extracted parasitics, which are larger than
   the estimate.
+
+Routed slice
+------------
+
+``flow/flat/run.sh`` ran on the netlists and SPEF that the first whole
+sign-off runs wrote (``build/signoff/*/layout/final.v`` and
+``parasitics/SS.spef`` and ``FF.spef``), from ``partition-route`` and
+``slice-route``. Every loaded driver was annotated, and every SPEF was read
+without a warning. It ended with ``FLAT FAIL``.
+
+============  ============  ==============  =========  =============  ========
+mode, corner  setup WNS     setup failing   hold WNS   hold failing   verdict
+============  ============  ==============  =========  =============  ========
+func, SS      -606.0 ps     145             -32.7 ps   300            FAIL
+shift, SS     +557.9 ps     0               -32.7 ps   300            FAIL
+func, FF      -366.8 ps     6               -48.3 ps   2,284          FAIL
+shift, FF     +709.6 ps     0               -48.3 ps   2,280          FAIL
+============  ============  ==============  =========  =============  ========
+
+The setup misses are the wrap link, from P3's ``ring_next_rd_data``
+registers to P0's ``column_receive`` registers::
+
+    -606.0  u_partition_3/ring_next_rd_data[43]$_DFF_P_ -> u_partition_0/column_receive[43]$_DFF_P_
+    -504.6  u_partition_3/ring_next_rd_data[21]$_DFF_P_ -> u_partition_0/column_receive[21]$_DFF_P_
+
+Flat timing reads them 355 ps worse than the top's sign-off (-251.3 ps),
+because the top was balanced against the views of the partition's
+clock-tree database and sees the partitions only through their views. The
+hold misses lie inside each partition at the load inputs
+(``drain_data[0]`` and ``load_data_2`` to ``load_data_1``), as in the
+partition's own sign-off.
