@@ -1,0 +1,28 @@
+name,figure,value
+stc_partition,bench_cycles_per_block,296
+stc_partition,cell_area_um2,4506.4
+stc_partition,core_area_um2,11239.4
+stc_partition,die_area_um2,11704.8
+stc_partition,excepted_endpoints,0
+stc_partition,exceptions,2
+stc_partition,hold_slack_ns,-0.048267
+stc_partition,period_ns,0.8889
+stc_partition,power_mw,74.9248
+stc_partition,setup_slack_ns,-0.037973
+stc_partition,synth_cells,28108
+stc_partition,timed_endpoints,20890
+stc_partition,wire_length_um,297661
+stc_slice,bench_cycles_per_block,296
+stc_slice,cell_area_um2,1942.7
+stc_slice,core_area_um2,97401.4
+stc_slice,die_area_um2,98813.7
+stc_slice,excepted_endpoints,204
+stc_slice,exceptions,8
+stc_slice,hold_slack_ns,-0.037205
+stc_slice,max_delays_ns,0.8889
+stc_slice,period_ns,0.8889
+stc_slice,power_mw,39.3196
+stc_slice,setup_slack_ns,-0.251279
+stc_slice,synth_cells,9874
+stc_slice,timed_endpoints,15222
+stc_slice,wire_length_um,355997
