@@ -63,8 +63,12 @@ $(BUILD)/grt.odb: $(BUILD)/cts.odb $(SDC) flow/global_route.tcl
 	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(BUILD)/logs/global_route.log
 
 # Detailed routing and fill
-$(BUILD)/final.odb: $(BUILD)/grt.odb $(SDC) flow/detail_route.tcl
+$(BUILD)/routed.odb: $(BUILD)/grt.odb $(SDC) flow/detail_route.tcl
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BUILD)/logs/detail_route.log
+
+# Hold and slew repair on the extracted routed wires, routed again
+$(BUILD)/final.odb: $(BUILD)/routed.odb $(SDC) flow/eco_timing.tcl
+	$(OPENROAD) flow/eco_timing.tcl 2>&1 | tee $(BUILD)/logs/eco_timing.log
 
 # Stream-out with the cell, SRAM and partition layouts
 GDS_LEFS = $(shell LEVEL=$(LEVEL) tclsh flow/gds_inputs.tcl lefs)

@@ -386,6 +386,13 @@ Clocks and resets
 ``clk`` runs the datapath, the SRAMs, both buffers and the counters.
 ``pclk`` runs only the APB registers and is asynchronous to ``clk``.
 
+In a partition, most registers sit behind one of 24 clock gates, and the tree
+builder gives each gate a tree of its own. After the tree is built, a buffer
+is put in front of each gate whose registers come more than 6 ps ahead of the
+ungated registers, until none does. The ungated registers include most port
+registers, whose clock must stay within 44.4 ps of the mean arrival. The SRAM
+clock pins hang on the register tree, each by a buffer beside the nearest leaf.
+
 Each reset is synchronized in its own domain for both assertion and release
 by a ``stc_reset_sync`` of two registers. The synchronized level resets the
 logic of that domain synchronously and also gates the ready or valid output of
@@ -405,7 +412,11 @@ Test
 ----
 
 Scan registers replace all functional registers after synthesis and are
-stitched by placement. Each partition has eight ``clk`` chains. At the top,
+stitched by placement. Each partition has eight ``clk`` chains, each in a
+vertical band of registers. Once the clock tree is built, each chain is
+reordered so that it takes every register of a clock leaf at its first visit
+to that leaf, which keeps most shift paths inside one leaf and needs no hold
+buffers there. At the top,
 chain ``i`` (0 to 7) runs through chain ``i`` of P0 to P3 and a share of the
 top's ``clk`` registers, and chain 8 holds the ``pclk`` registers. ``scan_en``
 opens every clock gate, and each ``stc_sram_2p64x64`` holds its read enable
@@ -586,6 +597,13 @@ select, the write mask and the write enable of both macros. A row then takes
 4 x 8.36 + 2 x 20 = 73.4 um of the 95 um width, and the decoder fills the band
 of about 64 um between the rows.
 
+The built partition is 97.2 um wide and 133.38 um high. The first routed
+partition, 120.42 um high, reached 57% utilization after its clock tree and
+hold repair, and its detailed routing left about 4,400 violations spread over
+the decoder band (``runs/partition-route.rst``). The band was therefore raised
+by 12.96 um, to about 71 um, which also keeps the top's short arm on its
+2.16 um macro grid.
+
 =========  =====================================  =============================
 edge       ports                                  note
 =========  =====================================  =============================
@@ -606,9 +624,11 @@ Top routing
 Partitions route M1 to M5, so the top has M6 and M7 over them. The top routes
 the load bus, the drain bus and the ring wrap link there, with repeaters
 placed in the channels. The wrap link joins P3's east ring pins to P0's west
-ring pins, about 410 um along the arm, in one cycle from register to register.
-Its delay is estimated at about 520 ps, and the top's timing after placement
-confirms it.
+ring pins, about 420 um along the arm, in one cycle from register to register.
+Each wrap net gets three repeaters (BUFx6f), one in each channel at the height
+of its pins, so that every stage is about 107 um of M6. They are placed before
+global placement, fixed, and kept out of repair, because repair and
+legalization left single repeaters far from the wire in the first routed top.
 
 Power
 -----

@@ -189,6 +189,224 @@ proc block_latency {lib_file} {
     return [expr {($min + $max) / 2.0}]
 }
 
+# Find the registers below a clock gate's output, through clock buffers
+proc gated_registers {gate} {
+    set registers {}
+    set pending [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set name [[$inst getMaster] getName]
+            if {[string match BUF* $name]} {
+                lappend pending [[$inst findITerm Y] getNet]
+            } elseif {[string match SDF* $name] || [string match DFF* $name]} {
+                lappend registers "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    return $registers
+}
+
+# Mean slow-corner clock arrival over a list of pin names
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+
+# Delay the gated branches that come early. The tree builder gives each
+# clock gate a tree of its own and balances them only coarsely, so gated
+# registers came up to 30 ps ahead of the ungated ones, and the ungated
+# port registers up to 70 ps behind the mean arrival after routing. A
+# buffer in front of an early gate moves its whole branch later, towards
+# the mean of the ungated registers, which also cuts the hold repair of
+# paths from ungated to gated registers.
+if {[info exists gate_balance_buffer]} {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set gates {}
+    set gated {}
+    foreach inst [$block getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            set registers [gated_registers $inst]
+            if {[llength $registers] > 0} {
+                dict set gates $inst $registers
+                lappend gated {*}$registers
+            }
+        }
+    }
+    set gated [lsort -unique $gated]
+    set ungated {}
+    foreach pin [all_registers -clock_pins -edge_triggered] {
+        set name [get_full_name $pin]
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        if {[lsearch -sorted -exact $gated $name] < 0 && $master ni $sram_masters} {
+            lappend ungated $name
+        }
+    }
+    set balance_buffers 0
+    for {set step 0} {$step < 12} {incr step} {
+        set target [mean_arrival $ungated]
+        set early 0
+        dict for {gate registers} $gates {
+            set arrival [mean_arrival $registers]
+            if {$arrival < $target - $gate_balance_tolerance} {
+                set clock_pin [$gate findITerm CLK]
+                lassign [$clock_pin getAvgXY] found x y
+                buffer_loads [$clock_pin getNet] [list $clock_pin] $gate_balance_buffer \
+                    clkbuf_gate_delay_$balance_buffers $x $y
+                incr balance_buffers
+                incr early
+            }
+        }
+        puts [format "cts: step %d, ungated registers at %.1f ps, %d gated branches delayed" $step $target $early]
+        if {$early == 0} {
+            break
+        }
+        estimate_parasitics -placement
+    }
+    dict for {gate registers} $gates {
+        puts [format "cts: %-55s %4d registers at %.1f ps" [$gate getName] [llength $registers] [mean_arrival $registers]]
+    }
+    puts "cts: $balance_buffers delay buffers in front of [dict size $gates] clock gates"
+}
+
+# Find the pins on a net and behind its buffers that satisfy a test
+proc pins_behind {net test} {
+    set found {}
+    set pending [list $net]
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            if {[{*}$test $iterm]} {
+                lappend found $iterm
+            } elseif {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                set output [[[$iterm getInst] findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend pending $output
+                }
+            }
+        }
+    }
+    return $found
+}
+proc is_scan_input {iterm} {
+    return [expr {[[$iterm getMTerm] getName] eq "SI"}]
+}
+
+# Order each scan chain by clock leaf. Placement stitched the chains by
+# location alone, so most shift paths joined registers on different
+# leaves, and 1,770 of the tree's 4,124 hold buffers sat on scan inputs.
+# Each chain keeps its registers and its order of first visits, and takes
+# every register of a leaf at its first visit.
+if {[info exists scan_regroup_by_leaf] && $scan_regroup_by_leaf} {
+    for {set chain 0} {$chain < $scan_chains} {incr chain} {
+        set head [[$block findBTerm "scan_in\[$chain\]"] getNet]
+        set tail_port [$block findBTerm "scan_out\[$chain\]"]
+        set flops {}
+        set net $head
+        while 1 {
+            set inputs [pins_behind $net is_scan_input]
+            if {[llength $inputs] == 0} {
+                break
+            }
+            if {[llength $inputs] > 1} {
+                error "cts: chain $chain branches after [llength $flops] registers"
+            }
+            set inst [[lindex $inputs 0] getInst]
+            if {[llength $flops] == 0} {
+                set head [[lindex $inputs 0] getNet]
+            }
+            lappend flops $inst
+            set net [[$inst findITerm QN] getNet]
+        }
+
+        # Find the pin on the last register's output that leads to scan_out
+        set tail ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                set output [[[$iterm getInst] findITerm Y] getNet]
+                if {[lsearch [$output getBTerms] $tail_port] >= 0} {
+                    set tail $iterm
+                }
+            }
+        }
+        if {$tail eq ""} {
+            error "cts: chain $chain does not reach scan_out\[$chain\] through one buffer"
+        }
+
+        # Take the registers of each leaf at its first visit
+        set leaves {}
+        foreach inst $flops {
+            dict lappend leaves [[$inst findITerm CLK] getNet] $inst
+        }
+        set order {}
+        set visited {}
+        foreach inst $flops {
+            set leaf [[$inst findITerm CLK] getNet]
+            if {![dict exists $visited $leaf]} {
+                dict set visited $leaf 1
+                lappend order {*}[dict get $leaves $leaf]
+            }
+        }
+
+        # Stitch the new order
+        set previous $head
+        foreach inst $order {
+            set scan_input [$inst findITerm SI]
+            $scan_input disconnect
+            $scan_input connect $previous
+            set previous [[$inst findITerm QN] getNet]
+        }
+        $tail disconnect
+        $tail connect $previous
+        puts "cts: scan chain $chain, [llength $order] registers on [dict size $leaves] leaves"
+    }
+
+    # Drop the buffers that no longer drive anything
+    set removed 1
+    set dropped 0
+    while {$removed > 0} {
+        set removed 0
+        foreach inst [$block getInsts] {
+            if {![string match BUF* [[$inst getMaster] getName]] || [$inst isFixed]} {
+                continue
+            }
+            set output [[$inst findITerm Y] getNet]
+            if {$output eq "NULL"} {
+                continue
+            }
+            set loads [llength [$output getBTerms]]
+            foreach iterm [$output getITerms] {
+                if {[$iterm isInputSignal]} {
+                    incr loads
+                }
+            }
+            if {$loads == 0} {
+                odb::dbInst_destroy $inst
+                odb::dbNet_destroy $output
+                incr removed
+            }
+        }
+        incr dropped $removed
+    }
+    puts "cts: $dropped buffers left without loads removed"
+}
+
 # Feed the partitions from the clock root, each by a buffer of its own,
 # and delay the partitions or the top's own tree until every partition's
 # registers see the mean latency of the top's registers. The wrap link,

@@ -32,9 +32,7 @@ global_connect
 check_placement
 
 # Save before extraction, which drops the router's patches
-write_db $build/final.odb
-write_def $build/final.def
-write_verilog $build/final.v
+write_db $build/routed.odb
 
 # Report on extracted parasitics
 set_propagated_clock [all_clocks]

@@ -24,13 +24,17 @@ puts "global_route: routed after [expr {[clock seconds] - $started}] s"
 # Repair on the routed parasitics, then route the changes
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin 0 -repair_tns 100
 
-# Leave hold to the tree's repair and the routed database. On the global
-# route's estimates the partition showed 1,067 hold misses at the load
-# inputs, and their repair, which legalizes and reroutes after every
-# pass, had not ended after 85 minutes.
+# Repair hold on the routed clock wires. On the first partition, before
+# its gated branches were balanced, this repair had not ended after 85
+# minutes with 1,067 misses, so a level can leave it to the routed
+# database.
+if {$global_route_hold_repair} {
+    repair_timing -hold -hold_margin 0 -allow_setup_violations
+    puts "global_route: hold repaired after [expr {[clock seconds] - $started}] s"
+}
 global_route -start_incremental
 if {[info exists legalize_displacement]} {
     detailed_placement -max_displacement $legalize_displacement

@@ -2,6 +2,9 @@
 
 set level $::env(LEVEL)
 set build build/$level
+if {[info exists ::env(BUILD_DIR)]} {
+    set build $::env(BUILD_DIR)
+}
 source flow/platform.tcl
 source flow/$level/settings.tcl
 set_thread_count $thread_count

@@ -12,6 +12,8 @@ set started [clock seconds]
 
 # Global placement
 if {$level eq "stc_slice"} {
+    source flow/stc_slice/repeaters.tcl
+
     # The top's congestion lies in the wires over the partitions, which
     # cell inflation cannot relieve, and the routability loop only stops
     # the placement from converging there
@@ -87,7 +89,7 @@ if {$level eq "stc_slice"} {
 estimate_parasitics -placement
 buffer_ports
 set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 puts "place: repair_design done after [expr {[clock seconds] - $started}] s"
 
 # Repair setup, with SLVT allowed where LVT falls short

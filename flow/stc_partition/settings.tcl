@@ -19,11 +19,14 @@ set abc_delay_target 600
 set counted_modules {stc_decoder}
 
 # Floorplan. The height holds a bank row (28 um) on each edge and a band
-# of about 58 um between them for the decoder and the ring pins. The
-# width follows from synthesis: 1,873 um2 of banks and about 3,300 um2
-# of cells, taps and scan flops fill the 11,240 um2 core to about 46%.
+# of about 71 um between them for the decoder and the ring pins. The
+# first routed partition, 120.42 um high, reached 57% utilization after
+# the tree and its hold repair and left 4,400 routing violations spread
+# over the band, so the band was raised by 12.96 um. The 12,470 um2 core
+# holds 1,873 um2 of banks and about 4,300 um2 of cells after repair, at
+# about 50%. The height keeps the top's short arm on its macro grid.
 set die_width 97.2
-set die_height 120.42
+set die_height 133.38
 set core_margin 1.08
 set die_area [list 0 0 $die_width $die_height]
 set core_area [list $core_margin $core_margin \
@@ -48,6 +51,8 @@ set strap_pitch 5.4
 set strap_offset 0.3
 
 # Placement
+set slew_margin 15
+set cap_margin 10
 set scan_chains 8
 set place_density 0.60
 set min_routing_layer M2
@@ -63,8 +68,13 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_cluster_size 24
 set clock_cluster_diameter 40
 set hold_margin 5.0
+set gate_balance_buffer BUFx2_ASAP7_75t_L
+set gate_balance_tolerance 6.0
+set scan_regroup_by_leaf 1
 
 # Routing
+set global_route_hold_repair 1
+set eco_hold_margin 3.0
 set layer_adjustments {M2 0.2 M3 0.2 M4 0.2 M5 0.2}
 # The detailed router stops after its third pass. The full run had 4,800
 # violations after the third pass and 4,400 after the fourth, in 95

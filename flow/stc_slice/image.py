@@ -16,6 +16,9 @@ options.lefdef_config.macro_resolution_mode = 1
 view = lay.LayoutView()
 view.load_layout(design, options, True)
 view.max_hier()
+
+# Leave out the pin names, which KLayout draws as text running off the east edge
+view.set_config("text-visible", "false")
 view.zoom_fit()
 
 # Draw at about 2,000 pixels across

@@ -25,7 +25,7 @@ set counted_modules {}
 
 # Partition and channel
 set partition_width 97.2
-set partition_height 120.42
+set partition_height 133.38
 set channel_width 9.504
 set partition_pitch [expr {$partition_width + $channel_width}]
 set partition_margin 2.16
@@ -93,6 +93,8 @@ set m7_strap_pitch 10.8
 set m7_strap_offset 2.0
 
 # Placement
+set slew_margin 15
+set cap_margin 10
 set scan_chains 0
 set place_density 0.60
 set min_routing_layer M2
@@ -116,6 +118,8 @@ set clock_cluster_diameter 40
 set hold_margin 5.0
 
 # Routing
+set global_route_hold_repair 1
+set eco_hold_margin 3.0
 # M6 and M7 carry no cell pins, so they keep less in reserve
 set layer_adjustments {M2 0.2 M3 0.2 M4 0.2 M5 0.2 M6 0.1 M7 0.1}
 # The detailed router stops after its third pass, as in the partition.
