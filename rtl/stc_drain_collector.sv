@@ -285,13 +285,28 @@ module stc_drain_collector (
     end
   end
 
+  // Arm the checks after four reset edges in a row. The count starts from
+  // its initialiser, not from the random start state of a simulation, and
+  // four edges outlast the random start of the reset registers.
+  bit       checks_armed = 1'b0;
+  bit [1:0] reset_edges  = 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (core_rst_n)
+      reset_edges <= 2'd0;
+    else if (reset_edges == 2'd3)
+      checks_armed <= 1'b1;
+    else
+      reset_edges <= reset_edges + 2'd1;
+  end
+
   // Check drains against reservations and unsent buffers
   always_ff @(posedge clk) begin
-    if (core_rst_n && drain_valid) begin
+    if (checks_armed && core_rst_n && drain_valid) begin
       drain_unreserved: assert (reserved[write_buffer] || beat_count != 6'd0)
         else $error("drain beat without a reserved output buffer");
     end
-    if (core_rst_n && writing) begin
+    if (checks_armed && core_rst_n && writing) begin
       buffer_overwrite: assert (reserved[write_buffer] && !full[write_buffer])
         else $error("output buffer %0d is written before it was sent", write_buffer);
     end

@@ -214,8 +214,23 @@ module stc_list_stage #(
     select_position_magnitude <= metric_position_magnitude;
   end
 
+  // Arm the checks after four reset edges in a row. The count starts from
+  // its initialiser, not from the random start state of a simulation, and
+  // four edges outlast the random start of the reset registers.
+  bit       checks_armed = 1'b0;
+  bit [1:0] reset_edges  = 2'd0;
+
   always_ff @(posedge clk) begin
-    if (metric_valid)
+    if (rst_n)
+      reset_edges <= 2'd0;
+    else if (reset_edges == 2'd3)
+      checks_armed <= 1'b1;
+    else
+      reset_edges <= reset_edges + 2'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && metric_valid)
       assert (metric_pattern_valid[0] || metric_pattern_valid[1]);
   end
 

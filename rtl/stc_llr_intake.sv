@@ -139,9 +139,24 @@ module stc_llr_intake (
   assign ram_address_1 = (read_enable && read_buffer) ? read_address : beat_index;
   assign ram_write_data = beat_data;
 
+  // Arm the checks after four reset edges in a row. The count starts from
+  // its initialiser, not from the random start state of a simulation, and
+  // four edges outlast the random start of the reset registers.
+  bit       checks_armed = 1'b0;
+  bit [1:0] reset_edges  = 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (core_rst_n)
+      reset_edges <= 2'd0;
+    else if (reset_edges == 2'd3)
+      checks_armed <= 1'b1;
+    else
+      reset_edges <= reset_edges + 2'd1;
+  end
+
   // Check that a buffer is never read and written at once
   always_ff @(posedge clk) begin
-    if (core_rst_n && beat_valid && read_enable) begin
+    if (checks_armed && core_rst_n && beat_valid && read_enable) begin
       buffer_conflict: assert (beat_buffer != read_buffer)
         else $error("intake buffer %0d is read and written in one cycle", read_buffer);
     end

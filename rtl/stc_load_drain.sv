@@ -215,8 +215,23 @@ module stc_load_drain (
   // Check the load bus and the order of drain and load
   assign drained_words = phase_count < 8'(BLOCK_WORDS) ? phase_count[6:0] : 7'(BLOCK_WORDS);
 
+  // Arm the checks after four reset edges in a row. The count starts from
+  // its initialiser, not from the random start state of a simulation, and
+  // four edges outlast the random start of the reset registers.
+  bit       checks_armed = 1'b0;
+  bit [1:0] reset_edges  = 2'd0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n)
+      reset_edges <= 2'd0;
+    else if (reset_edges == 2'd3)
+      checks_armed <= 1'b1;
+    else
+      reset_edges <= reset_edges + 2'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && rst_n) begin
       if (load_valid_2) begin
         assert (bus_load && bus_beats < 8'(LOAD_BEATS))
           else $error("%m: load beat %0d arrived while no slot is being loaded", bus_beats);

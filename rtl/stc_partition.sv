@@ -572,8 +572,23 @@ module stc_partition #(
     end
   end
 
+  // Arm the checks after four reset edges in a row. The count starts from
+  // its initialiser, not from the random start state of a simulation, and
+  // four edges outlast the random start of the reset registers.
+  bit       checks_armed = 1'b0;
+  bit [1:0] reset_edges  = 2'd0;
+
   always_ff @(posedge clk) begin
-    if (local_rst_n) begin
+    if (local_rst_n)
+      reset_edges <= 2'd0;
+    else if (reset_edges == 2'd3)
+      checks_armed <= 1'b1;
+    else
+      reset_edges <= reset_edges + 2'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && local_rst_n) begin
       for (int slot = 0; slot < 2; slot++) begin
         // A pair first read 19 cycles ago must have had its last write by now
         assert ($signed(retired_next[slot] - due_next[slot]) >= 0)

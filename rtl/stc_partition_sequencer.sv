@@ -182,9 +182,24 @@ module stc_partition_sequencer (
     writeback_position <= 7'(phase_count - 8'(SEND_STAGE));
   end
 
+  // Arm the checks after four reset edges in a row. The count starts from
+  // its initialiser, not from the random start state of a simulation, and
+  // four edges outlast the random start of the reset registers.
+  bit       checks_armed = 1'b0;
+  bit [1:0] reset_edges  = 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n)
+      reset_edges <= 2'd0;
+    else if (reset_edges == 2'd3)
+      checks_armed <= 1'b1;
+    else
+      reset_edges <= reset_edges + 2'd1;
+  end
+
   // Check that no tile of the new phase is read before the last write to it
   always_ff @(posedge clk) begin
-    if (rst_n && start_q) begin
+    if (checks_armed && rst_n && start_q) begin
       assert (!phase_running)
         else $error("%m: phase started at count %0d while writes of the previous phase are pending", phase_count);
     end

@@ -199,12 +199,27 @@ module stc_window_sequencer
     end
   end
 
+  // Arm the checks after four reset edges in a row. The count starts from
+  // its initialiser, not from the random start state of a simulation, and
+  // four edges outlast the random start of the reset registers.
+  bit       checks_armed = 1'b0;
+  bit [1:0] reset_edges  = 2'd0;
+
   always_ff @(posedge clk) begin
-    if (core_rst_n && ctrl_load_start && ctrl_drain_en) begin
+    if (core_rst_n)
+      reset_edges <= 2'd0;
+    else if (reset_edges == 2'd3)
+      checks_armed <= 1'b1;
+    else
+      reset_edges <= reset_edges + 2'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && core_rst_n && ctrl_load_start && ctrl_drain_en) begin
       drain_of_data: assert (loaded_kind[ctrl_load_slot] == LOAD_BUS)
         else $error("slot %0d is drained but holds no channel block", ctrl_load_slot);
     end
-    if (core_rst_n && issue) begin
+    if (checks_armed && core_rst_n && issue) begin
       load_in_phase: assert (!load_busy)
         else $error("load stream still running at the start of the next phase");
     end
