@@ -8,8 +8,10 @@ share of overflowed routing tiles in its last routability iteration, or its
 final overflow where it ran none, and for a routed run the global router's
 total overflow. The slack of a routed run is the flow's own report on one
 extraction, and hold is in ps. The top's cell count is its own standard
-cells, and its area the L's die area. DRC is not reached before routing. The routed runs left 4,438 (partition)
-and 371 (top) violations after the router's third pass.
+cells, and its area the L's die area. DRC is not reached before routing. The routed runs left 4,438 and 2,860
+(partition) and 371 and 290 (top) violations after the router's third pass.
+The global-route overflow of ``partition-route-2`` is not recorded (n/a),
+because its log was overwritten.
 
 ======================  =============  =========  =========  ========  =======  =====  ========  ============  ==========
 run                     level          LIST_SIZE  stage      WNS (ps)  TNS      hold   overflow  cells         area (um2)
@@ -20,6 +22,8 @@ partition-l8-place-2    stc_partition  8          placement  +5.4      0        
 slice-place             stc_slice      8          placement  +2.7      0        n/a    0.24      12,543 (top)  64,009
 partition-route         stc_partition  8          routing    +87.6     0        -34.0  0         33,398        6,430
 slice-route             stc_slice      8          routing    +122.9    0        -46.3  0         13,068 (top)  68,563
+partition-route-2       stc_partition  8          routing    -153.9    -994 ps  -31.4  n/a       31,151        6,229
+slice-route-2           stc_slice      8          routing    +107.8    0        -53.3  0         14,141 (top)  74,027
 ======================  =============  =========  =========  ========  =======  =====  ========  ============  ==========
 
 Area is the placed standard-cell and macro area of a partition, and the die
@@ -37,5 +41,10 @@ Records
   GDS.
 * ``slice-route.rst``: the top through the clock tree, routing and GDS.
 * ``signoff-first.rst``: the first whole sign-off runs of both levels.
+* ``partition-route-2.rst``: the raised partition with balanced clock gates
+  and scan regrouped by leaf, through detailed routing, and the first
+  repair on the routed database.
+* ``slice-route-2.rst``: the top with planned wrap repeaters, on early
+  partition views, through detailed routing.
 * ``scan_shift.rst``, ``four_state.rst``, ``flat_timing.rst`` and
   ``targets.rst``: the project's own checks.
