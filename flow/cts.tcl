@@ -68,6 +68,69 @@ puts "cts: tree built after [expr {[clock seconds] - $started}] s"
 unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 set_dont_use $dont_use_cells
 
+# Find the leaf buffers of the tree that lie more than a distance from the
+# middle of their registers, each with its dummy loads and that middle
+proc far_leaves {limit} {
+    set block [ord::get_db_block]
+    set limit [expr {$limit * [$block getDbUnitsPerMicron]}]
+    set found {}
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf* [$inst getName]]} {
+            continue
+        }
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        set dummies {}
+        set leaf 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set sink [$iterm getInst]
+            set master [[$sink getMaster] getName]
+            if {[string match clkload* [$sink getName]]} {
+                lappend dummies $sink
+            } elseif {[string match SDF* $master] || [string match DFF* $master]} {
+                lassign [$iterm getAvgXY] valid x y
+                lappend xs $x
+                lappend ys $y
+            } else {
+                set leaf 0
+            }
+        }
+        if {!$leaf || [llength $xs] == 0} {
+            continue
+        }
+        set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+        set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        set box [$inst getBBox]
+        set distance [expr {abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2)}]
+        if {$distance > $limit} {
+            lappend found [list $inst $dummies $x $y]
+        }
+    }
+    return $found
+}
+
+# Move every leaf buffer that lies far from its registers to their middle,
+# with its dummy loads. The builder set some leaves over the banks, and
+# legalization took them up to 46 um away into the wrong pin gap, so the
+# routed clock reached the load registers up to 110 ps after the mean.
+set moved 0
+foreach entry [far_leaves 10] {
+    lassign $entry inst dummies x y
+    foreach cell [concat [list $inst] $dummies] {
+        $cell setLocation [expr {int($x)}] [expr {int($y)}]
+        $cell setPlacementStatus PLACED
+    }
+    incr moved
+}
+puts "cts: $moved leaf buffers moved to their registers"
+
 # Find the leaf nets of a tree: nets below a root, through clock buffers,
 # that clock at least one register
 proc clock_leaves {root} {
@@ -521,6 +584,7 @@ if {[info exists legalize_displacement]} {
 check_placement
 global_connect
 estimate_parasitics -placement
+puts "cts: [llength [far_leaves 10]] leaf buffers lie over 10 um from their registers after legalization"
 
 # Report
 set reports $build/reports

@@ -1,10 +1,6 @@
 # Detailed routing, fill and final database
 source flow/open.tcl
 read_db $build/grt.odb
-set ::clock_tree_built 1
-foreach sdc $sdc_files {
-    read_sdc $sdc
-}
 source $rc_script
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set started [clock seconds]
@@ -34,10 +30,18 @@ check_placement
 # Save before extraction, which drops the router's patches
 write_db $build/routed.odb
 
-# Report on extracted parasitics
-set_propagated_clock [all_clocks]
+# Report on extracted parasitics, which timing sees only through a SPEF.
+# The constraints are read on those wires, so that the port delays count
+# from the mean clock arrival that they give.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
+write_spef $build/routed.spef
+read_spef $build/routed.spef
+set ::clock_tree_built 1
+foreach sdc $sdc_files {
+    read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
 report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} > $reports/route_setup.rpt
 report_checks -path_delay min -group_path_count 5 -fields {slew capacitance fanout} > $reports/route_hold.rpt
 puts [format "detail_route: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps (extracted)" \

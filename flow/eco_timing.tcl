@@ -1,10 +1,6 @@
 # Timing repair on the routed database
 source flow/open.tcl
 read_db $build/routed.odb
-set ::clock_tree_built 1
-foreach sdc $sdc_files {
-    read_sdc $sdc
-}
 source $rc_script
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
@@ -12,10 +8,18 @@ set block [ord::get_db_block]
 set started [clock seconds]
 set reports $build/reports
 
-# Extract the routed wires
-set_propagated_clock [all_clocks]
+# Extract the routed wires. Timing sees them only through a SPEF, and the
+# constraints are read on them so that the port delays count from the
+# mean clock arrival that they give.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
+write_spef $build/routed.spef
+read_spef $build/routed.spef
+set ::clock_tree_built 1
+foreach sdc $sdc_files {
+    read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
 puts [format "eco_timing: routed setup WNS %.1f ps, hold WNS %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 
 # Note every cell's place and master, and every net's pins
@@ -136,6 +140,8 @@ write_verilog $build/final.v
 
 # Report on extracted parasitics
 extract_parasitics -ext_model_file $rcx_rules
+write_spef $build/final.spef
+read_spef $build/final.spef
 report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} > $reports/eco_setup.rpt
 report_checks -path_delay min -group_path_count 5 -fields {slew capacitance fanout} > $reports/eco_hold.rpt
 puts [format "eco_timing: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps (extracted)" \

@@ -1,10 +1,6 @@
 # Global routing and repair
 source flow/open.tcl
 read_db $build/cts.odb
-set ::clock_tree_built 1
-foreach sdc $sdc_files {
-    read_sdc $sdc
-}
 source $rc_script
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
@@ -21,7 +17,17 @@ foreach {layer adjustment} $layer_adjustments {
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 puts "global_route: routed after [expr {[clock seconds] - $started}] s"
 
-# Repair on the routed parasitics, then route the changes
+# Repair on the routed parasitics, then route the changes. The
+# constraints are read on those parasitics, because the port delays count
+# from the register nearest the mean clock arrival. Read before them, on
+# bare cell delays, they chose a register that the routed clock wires put
+# about 80 ps early, and hold repair put chains of 20 buffers on the load
+# inputs.
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+foreach sdc $sdc_files {
+    read_sdc $sdc
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin

@@ -24,3 +24,8 @@ foreach corner $session_corners {
         read_liberty -corner $corner $lib
     }
 }
+
+# Keep sites free beside every cell for pin access
+if {[info exists placement_padding]} {
+    set_placement_padding -global -left $placement_padding -right $placement_padding
+}

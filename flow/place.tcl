@@ -19,7 +19,8 @@ if {$level eq "stc_slice"} {
     # the placement from converging there
     global_placement -density $place_density -timing_driven
 } else {
-    global_placement -density $place_density -timing_driven -routability_driven
+    global_placement -density $place_density -timing_driven -routability_driven \
+        -pad_left $placement_padding -pad_right $placement_padding
 }
 puts "place: global placement done after [expr {[clock seconds] - $started}] s"
 

@@ -109,3 +109,24 @@ Open
   its setup repair crashes there. The cause is not yet known.
 * Detailed routing still leaves 2,860 violations after three passes, 56% on
   M2, spread over the band.
+
+Correction
+----------
+
+The figures marked extracted above carry no wire parasitics. The flow
+extracted the routed wires but never wrote them to a SPEF and read it
+back, and OpenSTA sees extracted wires only that way, so 32,086 drivers
+were timed on pin capacitance alone. The same database, read again with
+its SPEF, gives setup -77.8 ps (TNS -480.8 ps) at SS and hold -20.8 ps::
+
+    Found 176 unannotated drivers.
+    setup WNS -77.8 TNS -480.8 hold WNS -20.8
+
+The diagnosis above is therefore wrong as well. With the SPEF, the
+estimates before routing are about 24 ps longer than the extraction on
+the mean register latency (294.4 against 270.8 ps), not 120 ps. The chains
+on the load inputs come from the tree itself. Eight leaf buffers of the
+load registers' gated branches lay 26 to 46 um from their registers, in
+the wrong pin gap beside a north bank, so those registers were clocked up
+to 111 ps after the mean (262.5 to 381.7 ps once extracted). The fix is in
+``partition-route-3.rst``.

@@ -120,3 +120,14 @@ The project's own checks on this database passed: final floorplan
 targets, SLVT share, the eight scan chains (559 and 560 registers, all on
 ``clk``), and the write-mask structure (16 mask drivers per register file,
 two enable registers per write path).
+
+Correction
+----------
+
+The flow's extracted figures above carry no wire parasitics, because the
+flow extracted the wires without writing them to a SPEF and reading it
+back (see the correction in ``partition-route-2.rst``). The partition's
+timing views, which the top's runs and its sign-off read, were written
+the same way. The sign-off figures in ``signoff-first.rst`` come from the
+sign-off command's own extraction at each level, but the top's figures
+there rest on those partition views.

@@ -62,3 +62,12 @@ Open
   the ``llr_data`` inputs (setup -181.4 ps at SS after the tree, on the
   estimates).
 * The run must be repeated on the routed partition's views.
+
+Correction
+----------
+
+The figures marked extracted above, the wrap link's included, carry no wire
+parasitics. The flow extracted the routed wires but never wrote them to a
+SPEF and read it back, which is the only way OpenSTA sees them. The
+partition's timing views were written the same way, so they too lack the
+partition's wires. Both are fixed in ``partition-route-3.rst``.

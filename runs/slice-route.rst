@@ -118,3 +118,14 @@ The project's own checks on this database passed: the final floorplan
 the inner corner, partitions in ring order with channels of 9.504 um, SRAM
 stacks), the SLVT share at the top and over the slice, and the nine scan
 chains through the partitions.
+
+Correction
+----------
+
+The flow's extracted figures above carry no wire parasitics, because the
+flow extracted the wires without writing them to a SPEF and reading it
+back (see the correction in ``partition-route-2.rst``). The partition's
+timing views, which the top's runs and its sign-off read, were written
+the same way. The sign-off figures in ``signoff-first.rst`` come from the
+sign-off command's own extraction at each level, but the top's figures
+there rest on those partition views.

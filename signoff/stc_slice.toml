@@ -39,7 +39,7 @@ output_ns = [0.0, 0.310]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 8
 
-# The hardened partition, timed by the views of its own placed database
+# The hardened partition, timed by the views of its own routed database
 [[macro]]
 name = "stc_partition"
 lef = "build/stc_partition/views/stc_partition.lef"

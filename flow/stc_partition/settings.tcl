@@ -55,6 +55,10 @@ set slew_margin 15
 set cap_margin 10
 set scan_chains 8
 set place_density 0.60
+# A site each side of every cell. After three passes the router left
+# 1,350 end-of-line violations on M2, mostly between the pins of
+# neighbouring cells in the decoder band.
+set placement_padding 1
 set min_routing_layer M2
 set max_routing_layer M5
 set min_clock_layer M4
