@@ -68,16 +68,26 @@ puts "cts: tree built after [expr {[clock seconds] - $started}] s"
 unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 set_dont_use $dont_use_cells
 
-# Find the leaf buffers of the tree that lie more than a distance from the
-# middle of their registers, each with its dummy loads and that middle
-proc far_leaves {limit} {
+# Find the buffers of the tree that lie more than a distance from the
+# middle of their loads, each with its dummy loads and that middle. Leaves
+# (buffers that drive registers alone) come first, then the levels from
+# the deepest up, so that a buffer is judged after its loads have moved.
+# Only leaves are taken unless every level is asked for.
+proc far_clock_buffers {limit every_level} {
     set block [ord::get_db_block]
     set limit [expr {$limit * [$block getDbUnitsPerMicron]}]
-    set found {}
+    set ranked {}
     foreach inst [$block getInsts] {
-        if {![string match clkbuf* [$inst getName]]} {
-            continue
+        set name [$inst getName]
+        if {[regexp {^clkbuf_leaf_} $name]} {
+            lappend ranked [list 1000 $inst]
+        } elseif {[regexp {^clkbuf_([0-9]+)_} $name -> level]} {
+            lappend ranked [list $level $inst]
         }
+    }
+    set found {}
+    foreach entry [lsort -integer -decreasing -index 0 $ranked] {
+        set inst [lindex $entry 1]
         set net [[$inst findITerm Y] getNet]
         if {$net eq "NULL"} {
             continue
@@ -94,15 +104,16 @@ proc far_leaves {limit} {
             set master [[$sink getMaster] getName]
             if {[string match clkload* [$sink getName]]} {
                 lappend dummies $sink
-            } elseif {[string match SDF* $master] || [string match DFF* $master]} {
-                lassign [$iterm getAvgXY] valid x y
-                lappend xs $x
-                lappend ys $y
-            } else {
+                continue
+            }
+            if {![string match SDF* $master] && ![string match DFF* $master]} {
                 set leaf 0
             }
+            lassign [$iterm getAvgXY] valid x y
+            lappend xs $x
+            lappend ys $y
         }
-        if {!$leaf || [llength $xs] == 0} {
+        if {(!$leaf && !$every_level) || [llength $xs] == 0} {
             continue
         }
         set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
@@ -111,6 +122,11 @@ proc far_leaves {limit} {
         set distance [expr {abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2)}]
         if {$distance > $limit} {
             lappend found [list $inst $dummies $x $y]
+            if {$every_level} {
+                foreach cell [concat [list $inst] $dummies] {
+                    $cell setLocation [expr {int($x)}] [expr {int($y)}]
+                }
+            }
         }
     }
     return $found
@@ -119,9 +135,12 @@ proc far_leaves {limit} {
 # Move every leaf buffer that lies far from its registers to their middle,
 # with its dummy loads. The builder set some leaves over the banks, and
 # legalization took them up to 46 um away into the wrong pin gap, so the
-# routed clock reached the load registers up to 110 ps after the mean.
+# routed clock reached the load registers up to 110 ps after the mean. At
+# the top, whose tree the builder spreads over the L's bounding box, the
+# notch included, every level is moved, because branches there were set
+# 40 to 65 um from their loads.
 set moved 0
-foreach entry [far_leaves 10] {
+foreach entry [far_clock_buffers 10 $clock_recentre_every_level] {
     lassign $entry inst dummies x y
     foreach cell [concat [list $inst] $dummies] {
         $cell setLocation [expr {int($x)}] [expr {int($y)}]
@@ -129,7 +148,7 @@ foreach entry [far_leaves 10] {
     }
     incr moved
 }
-puts "cts: $moved leaf buffers moved to their registers"
+puts "cts: $moved clock buffers moved to their loads"
 
 # Find the leaf nets of a tree: nets below a root, through clock buffers,
 # that clock at least one register
@@ -584,7 +603,7 @@ if {[info exists legalize_displacement]} {
 check_placement
 global_connect
 estimate_parasitics -placement
-puts "cts: [llength [far_leaves 10]] leaf buffers lie over 10 um from their registers after legalization"
+puts "cts: [llength [far_clock_buffers 10 0]] leaf buffers lie over 10 um from their registers after legalization"
 
 # Report
 set reports $build/reports

@@ -8,12 +8,11 @@ set block [ord::get_db_block]
 set started [clock seconds]
 set reports $build/reports
 
-# Extract the routed wires. Timing sees them only through a SPEF, and the
-# constraints are read on them so that the port delays count from the
-# mean clock arrival that they give.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build/routed.spef
+# Time the routed wires from the SPEF that routing wrote. Extracting here
+# would drop the router's patches from the database, which the detailed
+# router then found as broken nets (checkConnectivity). The constraints
+# are read on the wires so that the port delays count from the mean clock
+# arrival that they give.
 read_spef $build/routed.spef
 set ::clock_tree_built 1
 foreach sdc $sdc_files {
@@ -22,116 +21,123 @@ foreach sdc $sdc_files {
 set_propagated_clock [all_clocks]
 puts [format "eco_timing: routed setup WNS %.1f ps, hold WNS %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 
-# Note every cell's place and master, and every net's pins
-proc net_pins {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-    return [lsort $pins]
-}
-remove_fillers
-set cells_before {}
-foreach inst [$block getInsts] {
-    dict set cells_before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-set nets_before {}
-foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-        dict set nets_before [$net getName] [net_pins $net]
-    }
-}
-
-# Take the hold buffers off the paths that miss setup. The estimates
-# before routing put chains of up to 20 hold buffers on the load inputs,
-# whose hold slack at FF is then about 150 ps once extracted. The hold
-# repair below puts back what each path needs. The resizer's own buffer
-# removal crashed on this database (in estimateSlewsAfterBufferRemoval).
-set surplus {}
-foreach pin [get_pins -hierarchical */D] {
-    set slack [get_property $pin slack_max]
-    if {![string is double -strict $slack] || $slack >= 0} {
-        continue
-    }
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    while {$net ne "NULL"} {
-        set driver ""
+# Repair and route the changes, where the level asks for it. On the
+# partition this stage crashed twice in the detailed router, on nets that
+# its own extraction had broken, and it is switched off until it has run
+# through with the SPEF above.
+if {$eco_repair} {
+    # Note every cell's place and master, and every net's pins
+    proc net_pins {net} {
+        set pins {}
         foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
+            lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+        return [lsort $pins]
+    }
+    remove_fillers
+    set cells_before {}
+    foreach inst [$block getInsts] {
+        dict set cells_before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    }
+    set nets_before {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            dict set nets_before [$net getName] [net_pins $net]
+        }
+    }
+
+    # Take the hold buffers off the paths that miss setup. Hold repair before
+    # routing once put chains of up to 20 buffers on the load inputs, whose
+    # registers a misplaced leaf buffer clocked late, and the routed paths then
+    # missed setup. The hold repair below puts back what each path needs. The
+    # resizer's own buffer removal crashed on that database (in
+    # estimateSlewsAfterBufferRemoval).
+    set surplus {}
+    foreach pin [get_pins -hierarchical */D] {
+        set slack [get_property $pin slack_max]
+        if {![string is double -strict $slack] || $slack >= 0} {
+            continue
+        }
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        while {$net ne "NULL"} {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+                break
+            }
+            if {[string match hold* [$driver getName]]} {
+                dict set surplus [$driver getName] 1
+            }
+            set net [[$driver findITerm A] getNet]
+        }
+    }
+    puts "eco_timing: [dict size $surplus] hold buffers on paths that miss setup"
+    if {[dict size $surplus] > 0} {
+        remove_buffers {*}[dict keys $surplus]
+    }
+
+    # Repair slew and hold on the extracted wires. The resizer's setup repair
+    # crashed on this database too (signal 11 in its first pass), so setup
+    # is left to the buffer removal above.
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations
+    detailed_placement
+
+    # Take the wires off every net whose pins changed, moved or are new
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $cells_before $name] &&
+            [dict get $cells_before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set changed [$net getName] 1
             }
         }
-        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-            break
-        }
-        if {[string match hold* [$driver getName]]} {
-            dict set surplus [$driver getName] 1
-        }
-        set net [[$driver findITerm A] getNet]
     }
-}
-puts "eco_timing: [dict size $surplus] hold buffers on paths that miss setup"
-if {[dict size $surplus] > 0} {
-    remove_buffers {*}[dict keys $surplus]
-}
-
-# Repair slew and hold on the extracted wires. The resizer's setup repair
-# crashed on this database too (signal 11 in its first pass), so setup
-# is left to the buffer removal above.
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations
-detailed_placement
-
-# Take the wires off every net whose pins changed, moved or are new
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $cells_before $name] &&
-        [dict get $cells_before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set changed [$net getName] 1
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [dict exists $changed [$net getName]]} {
+            continue
+        }
+        set name [$net getName]
+        if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+            dict set changed $name 1
         }
     }
-}
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $changed [$net getName]]} {
-        continue
+    foreach name [dict keys $changed] {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
     }
-    set name [$net getName]
-    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
-        dict set changed $name 1
+    set added [expr {[llength [$block getInsts]] - [dict size $cells_before]}]
+    puts "eco_timing: $added cells added in all, [dict size $changed] nets to route again"
+    # Route globally again for the guides of the changed nets. An incremental
+    # route from the loaded database stopped with GRT-0703, since the guides
+    # read back do not reach every pin. The other nets keep their wires.
+    foreach {layer adjustment} $layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
     }
-}
-foreach name [dict keys $changed] {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+    global_route -congestion_report_file $reports/congestion_eco.rpt
+    set route_options {}
+    if {[info exists detail_route_end_iteration]} {
+        lappend route_options -droute_end_iter $detail_route_end_iteration
     }
-}
-set added [expr {[llength [$block getInsts]] - [dict size $cells_before]}]
-puts "eco_timing: $added cells added in all, [dict size $changed] nets to route again"
-# Route globally again for the guides of the changed nets. An incremental
-# route from the loaded database stopped with GRT-0703, since the guides
-# read back do not reach every pin. The other nets keep their wires.
-foreach {layer adjustment} $layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_report_file $reports/congestion_eco.rpt
-set route_options {}
-if {[info exists detail_route_end_iteration]} {
-    lappend route_options -droute_end_iter $detail_route_end_iteration
-}
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 {*}$route_options
-puts "eco_timing: routed after [expr {[clock seconds] - $started}] s"
+    detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 {*}$route_options
+    puts "eco_timing: routed after [expr {[clock seconds] - $started}] s"
 
-# Fill and connect the supplies again
-filler_placement $filler_cells
-global_connect
-check_placement
+    # Fill and connect the supplies again
+    filler_placement $filler_cells
+    global_connect
+    check_placement
+}
 
 # Save before extraction, which drops the router's patches
 write_db $build/final.odb
@@ -139,6 +145,7 @@ write_def $build/final.def
 write_verilog $build/final.v
 
 # Report on extracted parasitics
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build/final.spef
 read_spef $build/final.spef

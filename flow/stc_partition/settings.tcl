@@ -71,6 +71,7 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_cluster_size 24
 set clock_cluster_diameter 40
+set clock_recentre_every_level 0
 set hold_margin 5.0
 set gate_balance_buffer BUFx2_ASAP7_75t_L
 set gate_balance_tolerance 6.0
@@ -78,6 +79,8 @@ set scan_regroup_by_leaf 1
 
 # Routing
 set global_route_hold_repair 1
+# Repair on the routed database is off, see flow/eco_timing.tcl
+set eco_repair 0
 set eco_hold_margin 3.0
 set layer_adjustments {M2 0.2 M3 0.2 M4 0.2 M5 0.2}
 # The detailed router stops after its third pass. The full run had 4,800

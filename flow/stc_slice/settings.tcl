@@ -115,10 +115,13 @@ set clock_cluster_size 24
 set block_masters {stc_partition}
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_cluster_diameter 40
+set clock_recentre_every_level 1
 set hold_margin 5.0
 
 # Routing
 set global_route_hold_repair 1
+# Repair on the routed database is off, see flow/eco_timing.tcl
+set eco_repair 0
 set eco_hold_margin 3.0
 # M6 and M7 carry no cell pins, so they keep less in reserve
 set layer_adjustments {M2 0.2 M3 0.2 M4 0.2 M5 0.2 M6 0.1 M7 0.1}
