@@ -7,7 +7,11 @@ Hold is not judged before the clock tree. Overflow is the global placer's
 share of overflowed routing tiles in its last routability iteration, or its
 final overflow where it ran none, and for a routed run the global router's
 total overflow. The slack of a routed run is the flow's own report on one
-extraction, and hold is in ps. The top's cell count is its own standard
+extraction, and hold is in ps. Before ``partition-route-3`` the flow's
+routed figures carried no wire parasitics (see the correction in
+``partition-route-2.rst``), so those of ``partition-route``,
+``slice-route``, ``partition-route-2`` and ``slice-route-2`` are not
+extracted figures. The top's cell count is its own standard
 cells, and its area the L's die area. DRC is not reached before routing. The routed runs left 4,438 and 2,860
 (partition) and 371 and 290 (top) violations after the router's third pass.
 The global-route overflow of ``partition-route-2`` is not recorded (n/a),
@@ -24,6 +28,7 @@ partition-route         stc_partition  8          routing    +87.6     0        
 slice-route             stc_slice      8          routing    +122.9    0        -46.3  0         13,068 (top)  68,563
 partition-route-2       stc_partition  8          routing    -153.9    -994 ps  -31.4  n/a       31,151        6,229
 slice-route-2           stc_slice      8          routing    +107.8    0        -53.3  0         14,141 (top)  74,027
+partition-route-3       stc_partition  8          routing    -72.7     -1.07 ns -10.2  0         32,141        6,333
 ======================  =============  =========  =========  ========  =======  =====  ========  ============  ==========
 
 Area is the placed standard-cell and macro area of a partition, and the die
@@ -46,5 +51,7 @@ Records
   repair on the routed database.
 * ``slice-route-2.rst``: the top with planned wrap repeaters, on early
   partition views, through detailed routing.
+* ``partition-route-3.rst``: routed timing read from a SPEF, clock leaves
+  moved to their registers, cells padded, through GDS and views.
 * ``scan_shift.rst``, ``four_state.rst``, ``flat_timing.rst`` and
   ``targets.rst``: the project's own checks.
