@@ -29,6 +29,7 @@ slice-route             stc_slice      8          routing    +122.9    0        
 partition-route-2       stc_partition  8          routing    -153.9    -994 ps  -31.4  n/a       31,151        6,229
 slice-route-2           stc_slice      8          routing    +107.8    0        -53.3  0         14,141 (top)  74,027
 partition-route-3       stc_partition  8          routing    -72.7     -1.07 ns -10.2  0         32,141        6,333
+slice-route-3           stc_slice      8          routing    -288.9    -12.0 ns -9.5   0         see record    74,027
 ======================  =============  =========  =========  ========  =======  =====  ========  ============  ==========
 
 Area is the placed standard-cell and macro area of a partition, and the die
@@ -53,5 +54,8 @@ Records
   partition views, through detailed routing.
 * ``partition-route-3.rst``: routed timing read from a SPEF, clock leaves
   moved to their registers, cells padded, through GDS and views.
+* ``slice-route-3.rst``: the top on the routed partition's views, through
+  GDS.
+* ``signoff-third.rst``: the whole sign-off of both levels on those runs.
 * ``scan_shift.rst``, ``four_state.rst``, ``flat_timing.rst`` and
   ``targets.rst``: the project's own checks.
