@@ -56,6 +56,6 @@ Records
   moved to their registers, cells padded, through GDS and views.
 * ``slice-route-3.rst``: the top on the routed partition's views, through
   GDS.
-* ``signoff-third.rst``: the whole sign-off of both levels on those runs.
+* ``signoff-second.rst``: the whole sign-off of both levels on those runs.
 * ``scan_shift.rst``, ``four_state.rst``, ``flat_timing.rst`` and
   ``targets.rst``: the project's own checks.

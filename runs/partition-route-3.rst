@@ -99,4 +99,4 @@ Open
 * Detailed routing does not converge (2,529 violations after three passes).
 * The write-mask paths need slew repair on the routed wires, and the
   repair stage must run through.
-* Sign-off figures are in ``signoff-third.rst``.
+* Sign-off figures are in ``signoff-second.rst``.

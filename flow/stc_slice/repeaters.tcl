@@ -285,6 +285,9 @@ foreach chain $chains {
 }
 set repeater_cells [lsort -unique [get_cells -of_objects [get_pins $repeater_pins]]]
 set repeater_nets [lsort -unique [get_nets -of_objects [get_pins $repeater_pins]]]
+# Connect the repeaters' supply pins first, because global_connect skips
+# cells marked dont_touch (ODB-0383) and left all 780 of them unconnected
+global_connect
 set_dont_touch $repeater_cells
 set_dont_touch $repeater_nets
 puts "repeaters: [llength $repeater_cells] $repeater_master fixed, [llength $repeater_nets] nets kept from repair"
