@@ -319,3 +319,29 @@ clock-tree database and sees the partitions only through their views. The
 hold misses lie inside each partition at the load inputs
 (``drain_data[0]`` and ``load_data_2`` to ``load_data_1``), as in the
 partition's own sign-off.
+
+Second routed slice
+-------------------
+
+``flow/flat/run.sh`` ran again on the netlists and SPEF of the second whole
+sign-off runs (``signoff-second``), from ``partition-route-3`` and
+``slice-route-3``. It ended with ``FLAT FAIL``.
+
+============  ============  ==============  =========  =============  ========
+mode, corner  setup WNS     setup failing   hold WNS   hold failing   verdict
+============  ============  ==============  =========  =============  ========
+func, SS      -347.5 ps     425             +12.3 ps   0              FAIL
+shift, SS     +618.5 ps     0               +12.3 ps   0              PASS
+func, FF      -34.4 ps      14              -7.8 ps    9              FAIL
+shift, FF     +717.0 ps     0               -7.8 ps    9              FAIL
+============  ============  ==============  =========  =============  ========
+
+The setup misses are the wrap link in both directions::
+
+    -347.5  u_partition_0/u_decoder.out_col[106]$_SDFF_PN1_ -> u_partition_3/column_write_data[106]$_DFF_P_
+    -301.3  u_partition_3/ring_next_rd_data[39]$_DFF_P_ -> u_partition_0/column_receive[39]$_DFF_P_
+
+Flat timing reads the worst path 58.6 ps worse than the top's sign-off
+(-288.9 ps), where the first runs differed by 355 ps, because the
+partition's views now hold its routed wires. The hold misses inside the
+partitions at the load inputs are gone.
