@@ -29,3 +29,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.025]
+
+# Partition outline at RTL freeze: 97.2 x 133.38 um, which holds the eight
+# register files and the logic at 50% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 12965

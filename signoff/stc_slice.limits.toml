@@ -87,3 +87,9 @@ load_ff = 8
 [[goal]]
 figure = "bench_cycles_per_block"
 max = 300
+
+# Slice outline at RTL freeze: the L within a bounding box of 421.632 x 247.32 um
+# (the figure counts the bounding box, the notch included)
+[[goal]]
+figure = "die_area_um2"
+max = 104279
