@@ -47,29 +47,39 @@ if {![info exists ::writing_views] || !$::writing_views} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 }
 
-# Split one hop of 888.9 ps: 350 in the sending partition, 200 in the
-# channel and 338.9 in the receiving partition
+# Split a path from the top of 888.9 ps: 350 in the sender, 200 in the
+# top's wires and 338.9 in the receiving partition
 set outside [at_mean_arrival clk]
 set input_delay 550.0
 set output_delay 538.9
 
+# Every input is launched by a register in the top or in a neighbour
+# partition, whose clock-to-output at FF is at least 50 ps. Hold is
+# budgeted from 30 ps, which leaves 20 ps for the skew between the
+# sender's and the receiver's registers.
+set min_input_delay 30.0
+
 # Reset and control from the top
 set control_inputs [get_ports {rst_n ctrl_*}]
 set_input_delay {*}$outside -max $input_delay $control_inputs
-set_input_delay {*}$outside -min 0.0 $control_inputs
+set_input_delay {*}$outside -min $min_input_delay $control_inputs
 
 # Load, drain and flip counts
 set_input_delay {*}$outside -max $input_delay [get_ports {load_*}]
-set_input_delay {*}$outside -min 0.0 [get_ports {load_*}]
+set_input_delay {*}$outside -min $min_input_delay [get_ports {load_*}]
 set_output_delay {*}$outside -max $output_delay [get_ports {drain_* stat_*}]
 set_output_delay {*}$outside -min 0.0 [get_ports {drain_* stat_*}]
 
-# Ring links to the previous and the next partition
+# Ring links to the previous and the next partition. The wrap link from
+# P3 to P0 spans the long arm, so a ring port keeps 150 ps of the cycle
+# on each side and leaves 588.9 ps to the wire between the partitions.
 set ring_inputs [get_ports {ring_prev_rd_* ring_next_wb_*}]
 set ring_outputs [get_ports {ring_prev_wb_* ring_next_rd_*}]
-set_input_delay {*}$outside -max $input_delay $ring_inputs
-set_input_delay {*}$outside -min 0.0 $ring_inputs
-set_output_delay {*}$outside -max $output_delay $ring_outputs
+set ring_input_delay 738.9
+set ring_output_delay 738.9
+set_input_delay {*}$outside -max $ring_input_delay $ring_inputs
+set_input_delay {*}$outside -min $min_input_delay $ring_inputs
+set_output_delay {*}$outside -max $ring_output_delay $ring_outputs
 set_output_delay {*}$outside -min 0.0 $ring_outputs
 
 # Scan chains, 4.0 ns each way in shift
@@ -80,7 +90,7 @@ if {$mode eq "shift"} {
     set scan_output_delay 4000.0
 }
 set_input_delay {*}$outside -max $scan_input_delay [get_ports {scan_in*}]
-set_input_delay {*}$outside -min 0.0 [get_ports {scan_in*}]
+set_input_delay {*}$outside -min $min_input_delay [get_ports {scan_in*}]
 set_output_delay {*}$outside -max $scan_output_delay [get_ports {scan_out*}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out*}]
 

@@ -307,6 +307,18 @@ so phases L and X have equal timing. In phase X a partition reads its slot B
 by columns for the next partition and writes back what the next partition
 returns.
 
+The ring inputs are captured in registers at the boundary with no logic
+ahead of them, and the phase selects between them and the local half behind
+those registers. In the writer this costs no gate, because slot B takes the
+ring's column half in phase X and slot A the local one in phase L.
+
+The phase register has copies that synthesis keeps: one for each bank's
+addresses and masks, one for each bank's data, and one for each slot's write
+selects. The paths into the register files' mask and enable pins then start
+from a register with a few dozen loads, not from one register that drives
+the whole partition. An RTL assertion checks that every copy equals the
+phase register during a phase.
+
 Each write path carries one enable per codeword, held in two separate enable
 registers that synthesis keeps. Each macro's 64 mask bits are built from its
 16 value positions, each ANDed with the enable of the codeword that owns the
@@ -476,6 +488,35 @@ send register for the column half, holds quarter ``k`` of a pair
 ``DECODE_LATENCY`` = 11 cycles after its receive register held quarter ``k``.
 Every partition runs the same counters from the same pulse, so a partition
 writes what the next partition returns without a tag.
+
+Port timing
+~~~~~~~~~~~
+
+Budgets count from the mean clock arrival at the partition's registers, at
+888.9 ps.
+
+==========================================  ===========  ===========  =========
+ports                                       sender       wires        receiver
+==========================================  ===========  ===========  =========
+``ring_``, both directions                  150 ps       588.9 ps     150 ps
+``ctrl_``, ``load_``, ``rst_n`` (inputs)    350 ps       200 ps       338.9 ps
+``drain_``, ``stat_`` (outputs)             350 ps       200 ps       338.9 ps
+==========================================  ===========  ===========  =========
+
+The ring ports are registered on both sides, so a partition needs only a
+register, an inverter and a port buffer at each end. The rest of the cycle
+goes to the wrap link from P3 to P0, which runs about 420 um along the long
+arm (see Top routing). A neighbour hop across a 9.5 um channel uses the same
+budget with room to spare.
+
+Every input is launched by a register, in the top or in the neighbour
+partition. At FF that register's clock-to-output, through its inverter and
+output buffer, is at least 50 ps (51.7 to 53.9 ps at the placed partition's
+``drain_``, ``stat_`` and ``ring_`` outputs). Hold at the partition's inputs
+is therefore budgeted from a minimum arrival of 30 ps, which leaves 20 ps for
+the skew between the sender's and the receiver's registers. Flat timing at FF
+checks the real paths against this. Outputs keep a minimum of 0 ps, and the
+scan enable 0 ps, because its tree is built in the top.
 
 Sizes and budgets
 -----------------

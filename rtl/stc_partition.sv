@@ -63,6 +63,12 @@ module stc_partition #(
   logic [1:0]       command_mode;
   logic             command_drain;
   logic             phase_x;
+  logic [3:0]       mask_mode_a;
+  logic [3:0]       mask_mode_b;
+  logic [3:0]       data_mode_a;
+  logic [3:0]       data_mode_b;
+  logic             write_select_a;
+  logic             write_select_b;
   logic             phase_running;
   logic [7:0]       phase_count;
   logic             row_write_allowed;
@@ -98,6 +104,12 @@ module stc_partition #(
     .command_mode        (command_mode),
     .command_drain       (command_drain),
     .phase_x             (phase_x),
+    .mask_mode_a         (mask_mode_a),
+    .mask_mode_b         (mask_mode_b),
+    .data_mode_a         (data_mode_a),
+    .data_mode_b         (data_mode_b),
+    .write_select_a      (write_select_a),
+    .write_select_b      (write_select_b),
     .phase_running       (phase_running),
     .phase_count         (phase_count),
     .row_write_allowed   (row_write_allowed),
@@ -184,7 +196,8 @@ module stc_partition #(
     stc_tile_port #(
       .BANK(bank)
     ) u_tile_port_a (
-      .column_mode       (~phase_x),
+      .mask_mode         (mask_mode_a[bank]),
+      .data_mode         (data_mode_a[bank]),
       .decode_read       (decode_read_a),
       .read_position     (read_position),
       .drain_read        (drain_read_a),
@@ -212,7 +225,8 @@ module stc_partition #(
     stc_tile_port #(
       .BANK(bank)
     ) u_tile_port_b (
-      .column_mode       (phase_x),
+      .mask_mode         (mask_mode_b[bank]),
+      .data_mode         (data_mode_b[bank]),
       .decode_read       (decode_read_b),
       .read_position     (read_position),
       .drain_read        (drain_read_b),
@@ -357,14 +371,22 @@ module stc_partition #(
     end
   end
 
+  logic [127:0] ring_receive;
+  logic [127:0] local_column_receive;
+
   // The local column half takes the same send and receive registers as the
-  // ring, so that phases L and X have equal timing
+  // ring, so that phases L and X have equal timing. The ring input is
+  // registered at the boundary with no logic ahead of it, because the wrap
+  // link from P3 leaves the receiver little of the cycle.
   always_ff @(posedge clk) begin
     row_send <= phase_x ? quarter_a : quarter_b;
     ring_next_rd_data <= phase_x ? quarter_b : quarter_a;
     row_receive <= row_send;
-    column_receive <= phase_x ? ring_prev_rd_data : ring_next_rd_data;
+    ring_receive <= ring_prev_rd_data;
+    local_column_receive <= ring_next_rd_data;
   end
+
+  assign column_receive = phase_x ? ring_receive : local_column_receive;
 
   always_ff @(posedge clk) begin
     if (!local_rst_n) begin
@@ -468,39 +490,49 @@ module stc_partition #(
   // Tile writer
 
   logic [127:0] row_write_data;
-  logic [127:0] column_write_data;
+  logic [127:0] local_column_write_data;
+  logic [127:0] ring_write_data;
   logic         row_write_valid;
-  logic         column_write_valid;
+  logic         local_column_write_valid;
+  logic         ring_write_valid;
   logic [1:0]   row_write_enable;
-  logic [1:0]   column_write_enable;
+  logic [1:0]   local_column_write_enable;
+  logic [1:0]   ring_write_enable;
 
-  // Receive the writeback, the column half from the next partition in phase X
+  // Receive the writeback. The column half from the next partition in
+  // phase X is registered at the boundary with no logic ahead of it, and
+  // the phase selects it behind the register, where slot B takes it.
   always_ff @(posedge clk) begin
     row_write_data <= decoder_row;
-    column_write_data <= phase_x ? ring_next_wb_data : ring_prev_wb_data;
+    local_column_write_data <= ring_prev_wb_data;
+    ring_write_data <= ring_next_wb_data;
   end
 
   always_ff @(posedge clk) begin
     if (!local_rst_n) begin
       row_write_valid <= 1'b0;
       row_write_enable <= '0;
-      column_write_valid <= 1'b0;
-      column_write_enable <= '0;
+      local_column_write_valid <= 1'b0;
+      local_column_write_enable <= '0;
+      ring_write_valid <= 1'b0;
+      ring_write_enable <= '0;
     end else begin
       row_write_valid <= send_valid;
       row_write_enable <= {wb_row_enable_b, wb_row_enable_a};
-      column_write_valid <= phase_x ? ring_next_wb_valid : send_valid;
-      column_write_enable <= phase_x ? ring_next_wb_en : ring_prev_wb_en;
+      local_column_write_valid <= send_valid;
+      local_column_write_enable <= ring_prev_wb_en;
+      ring_write_valid <= ring_next_wb_valid;
+      ring_write_enable <= ring_next_wb_en;
     end
   end
 
   // Slot A takes rows in phase X and columns in phase L, slot B the reverse
-  assign writeback_valid_a = phase_x ? row_write_valid : column_write_valid;
-  assign writeback_enable_a = phase_x ? row_write_enable : column_write_enable;
-  assign writeback_quarter_a = phase_x ? row_write_data : column_write_data;
-  assign writeback_valid_b = phase_x ? column_write_valid : row_write_valid;
-  assign writeback_enable_b = phase_x ? column_write_enable : row_write_enable;
-  assign writeback_quarter_b = phase_x ? column_write_data : row_write_data;
+  assign writeback_valid_a = write_select_a ? row_write_valid : local_column_write_valid;
+  assign writeback_enable_a = write_select_a ? row_write_enable : local_column_write_enable;
+  assign writeback_quarter_a = write_select_a ? row_write_data : local_column_write_data;
+  assign writeback_valid_b = write_select_b ? ring_write_valid : row_write_valid;
+  assign writeback_enable_b = write_select_b ? ring_write_enable : row_write_enable;
+  assign writeback_quarter_b = write_select_b ? ring_write_data : row_write_data;
 
   // Flip report
 

@@ -24,6 +24,12 @@ module stc_partition_sequencer (
 
   // phase state
   output logic       phase_x,
+  output logic [3:0] mask_mode_a,
+  output logic [3:0] mask_mode_b,
+  output logic [3:0] data_mode_a,
+  output logic [3:0] data_mode_b,
+  output logic       write_select_a,
+  output logic       write_select_b,
   output logic       phase_running,
   output logic [7:0] phase_count,
   output logic       row_write_allowed,
@@ -125,6 +131,64 @@ module stc_partition_sequencer (
     end
   end
 
+  // Copies of the phase register. Each bank has its own for its masks and
+  // addresses and one for its data, and each slot one for its write
+  // selects, so that the paths into the register file pins start from a
+  // register with few loads. They are kept apart through synthesis.
+  for (genvar bank = 0; bank < 4; bank++) begin : g_mode
+    (* keep *) logic mask_mode_a_q;
+    (* keep *) logic mask_mode_b_q;
+    (* keep *) logic data_mode_a_q;
+    (* keep *) logic data_mode_b_q;
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (start_q) begin
+        mask_mode_a_q <= ~phase_x_q;
+      end
+    end
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (start_q) begin
+        mask_mode_b_q <= phase_x_q;
+      end
+    end
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (start_q) begin
+        data_mode_a_q <= ~phase_x_q;
+      end
+    end
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (start_q) begin
+        data_mode_b_q <= phase_x_q;
+      end
+    end
+
+    assign mask_mode_a[bank] = mask_mode_a_q;
+    assign mask_mode_b[bank] = mask_mode_b_q;
+    assign data_mode_a[bank] = data_mode_a_q;
+    assign data_mode_b[bank] = data_mode_b_q;
+  end
+
+  (* keep *) logic write_select_a_q;
+  (* keep *) logic write_select_b_q;
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (start_q) begin
+      write_select_a_q <= phase_x_q;
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (start_q) begin
+      write_select_b_q <= phase_x_q;
+    end
+  end
+
+  assign write_select_a = write_select_a_q;
+  assign write_select_b = write_select_b_q;
+
   // phase counter
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -202,6 +266,16 @@ module stc_partition_sequencer (
     if (checks_armed && rst_n && start_q) begin
       assert (!phase_running)
         else $error("%m: phase started at count %0d while writes of the previous phase are pending", phase_count);
+    end
+  end
+
+  // Check that every copy of the phase register follows it
+  always_ff @(posedge clk) begin
+    if (checks_armed && rst_n && phase_running) begin
+      assert (mask_mode_a == {4{~phase_x}} && mask_mode_b == {4{phase_x}}
+              && data_mode_a == {4{~phase_x}} && data_mode_b == {4{phase_x}}
+              && write_select_a == phase_x && write_select_b == phase_x)
+        else $error("%m: a copy of the phase register differs from it");
     end
   end
 

@@ -2,8 +2,11 @@
 module stc_tile_port #(
   parameter int BANK = 0
 ) (
+  // column mode, one copy for the addresses and masks, one for the data
+  input  logic         mask_mode,
+  input  logic         data_mode,
+
   // reader
-  input  logic         column_mode,
   input  logic         decode_read,
   input  logic [6:0]   read_position,
   input  logic         drain_read,
@@ -61,7 +64,7 @@ module stc_tile_port #(
   endfunction
 
   // read address
-  assign decode_address = tile_address(column_mode, read_position);
+  assign decode_address = tile_address(mask_mode, read_position);
   assign read_enable = decode_read | drain_read;
   assign read_address = drain_read ? drain_address : decode_address;
 
@@ -76,7 +79,7 @@ module stc_tile_port #(
     end
   end
 
-  assign pair_values = column_mode ? {column_values_b, column_values_a} : {row_values_b, row_values_a};
+  assign pair_values = data_mode ? {column_values_b, column_values_a} : {row_values_b, row_values_a};
 
   // signs for the drain
   always_comb begin
@@ -86,7 +89,7 @@ module stc_tile_port #(
   end
 
   // writeback word
-  assign writeback_address = tile_address(column_mode, writeback_position);
+  assign writeback_address = tile_address(mask_mode, writeback_position);
   assign writeback_odd = writeback_position[2];
   assign segment = BANK_INDEX - writeback_position[4:3];
   assign segment_a = writeback_quarter[16*segment +: 16];
@@ -114,7 +117,7 @@ module stc_tile_port #(
 
       assign row_owner = (writeback_odd == ROW_PAIR) & (ROW_ODD ? writeback_enable_b : writeback_enable_a);
       assign column_owner = (writeback_odd == COLUMN_PAIR) & (COLUMN_ODD ? writeback_enable_b : writeback_enable_a);
-      assign position_write = fill_write | (writeback_valid & (column_mode ? column_owner : row_owner));
+      assign position_write = fill_write | (writeback_valid & (mask_mode ? column_owner : row_owner));
       assign write_mask[16*row + 4*column +: 4] = {4{position_write}};
     end
   end
@@ -122,6 +125,6 @@ module stc_tile_port #(
   // write port
   assign write_enable = fill_write | (writeback_valid & (writeback_enable_a | writeback_enable_b));
   assign write_address = fill_write ? fill_address : writeback_address;
-  assign write_data = fill_write ? fill_data : (column_mode ? column_word : row_word);
+  assign write_data = fill_write ? fill_data : (data_mode ? column_word : row_word);
 
 endmodule

@@ -20,20 +20,30 @@ sdc = ["constraints/stc_partition.sdc"]
 name = "shift"
 sdc = ["constraints/stc_partition.sdc"]
 
-# Port budgets: every port is registered at the boundary, and a hop of
-# 888.9 ps gives 350 ps to the sender, 200 ps to the channel and 338.9 ps
-# to the receiver
+# Port budgets: every port is registered at the boundary. A path from
+# the top gives 350 ps to the sender, 200 ps to the wires and 338.9 ps to
+# the receiver. Every input is launched by a register whose
+# clock-to-output at FF is at least 50 ps, and hold counts from 30 ps.
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.550]
+input_ns = [0.030, 0.550]
 output_ns = [0.0, 0.5389]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 8
+
+# The ring ports keep 150 ps on each side, so that the wrap link across
+# the long arm has 588.9 ps
+[[timing.port]]
+name = "ring_*"
+input_ns = [0.030, 0.7389]
+output_ns = [0.0, 0.7389]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 8
 
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
-input_ns = [0.0, 4.0]
+input_ns = [0.030, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 8
