@@ -71,12 +71,13 @@ set_output_delay {*}$outside -max $output_delay [get_ports {drain_* stat_*}]
 set_output_delay {*}$outside -min 0.0 [get_ports {drain_* stat_*}]
 
 # Ring links to the previous and the next partition. The wrap link from
-# P3 to P0 spans the long arm, so a ring port keeps 150 ps of the cycle
-# on each side and leaves 588.9 ps to the wire between the partitions.
+# P3 to P0 spans the long arm, so a ring output keeps 250 ps for its
+# register, inverter and port buffer, a ring input 150 ps for its port
+# buffer and register, and the wire between the partitions gets 488.9 ps.
 set ring_inputs [get_ports {ring_prev_rd_* ring_next_wb_*}]
 set ring_outputs [get_ports {ring_prev_wb_* ring_next_rd_*}]
 set ring_input_delay 738.9
-set ring_output_delay 738.9
+set ring_output_delay 638.9
 set_input_delay {*}$outside -max $ring_input_delay $ring_inputs
 set_input_delay {*}$outside -min $min_input_delay $ring_inputs
 set_output_delay {*}$outside -max $ring_output_delay $ring_outputs

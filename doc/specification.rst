@@ -498,16 +498,18 @@ Budgets count from the mean clock arrival at the partition's registers, at
 ==========================================  ===========  ===========  =========
 ports                                       sender       wires        receiver
 ==========================================  ===========  ===========  =========
-``ring_``, both directions                  150 ps       588.9 ps     150 ps
+``ring_``, both directions                  250 ps       488.9 ps     150 ps
 ``ctrl_``, ``load_``, ``rst_n`` (inputs)    350 ps       200 ps       338.9 ps
 ``drain_``, ``stat_`` (outputs)             350 ps       200 ps       338.9 ps
 ==========================================  ===========  ===========  =========
 
-The ring ports are registered on both sides, so a partition needs only a
-register, an inverter and a port buffer at each end. The rest of the cycle
-goes to the wrap link from P3 to P0, which runs about 420 um along the long
-arm (see Top routing). A neighbour hop across a 9.5 um channel uses the same
-budget with room to spare.
+The ring ports are registered on both sides. A sender needs its register's
+clock-to-output (about 95 ps at SS), an inverter and a port buffer, and the
+clock's late derate and the setup uncertainty come on top, so it keeps
+250 ps. A receiver needs a port buffer and its register's setup, and keeps
+150 ps. The rest of the cycle goes to the wrap link from P3 to P0, which runs
+about 420 um along the long arm (see Top routing). A neighbour hop across a
+9.5 um channel uses the same budget with room to spare.
 
 Every input is launched by a register, in the top or in the neighbour
 partition. At FF that register's clock-to-output, through its inverter and

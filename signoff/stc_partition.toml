@@ -31,12 +31,12 @@ output_ns = [0.0, 0.5389]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 8
 
-# The ring ports keep 150 ps on each side, so that the wrap link across
-# the long arm has 588.9 ps
+# The ring ports keep 250 ps in the sender and 150 ps in the receiver, so
+# that the wrap link across the long arm has 488.9 ps
 [[timing.port]]
 name = "ring_*"
 input_ns = [0.030, 0.7389]
-output_ns = [0.0, 0.7389]
+output_ns = [0.0, 0.6389]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 8
 
