@@ -635,10 +635,23 @@ Slot A's four SRAMs stand in a row along the north edge and slot B's along the
 south edge. Every signal pin of fakeregfile_64x64 is on one edge on M4, and M4
 is blocked over the macro, so the macros are placed in facing pairs. The left
 macro of a pair is mirrored (MY) and the right one is in R0, so that their pins
-face each other across a logic gap of about 20 um. That gap holds the read
-select, the write mask and the write enable of both macros. A row then takes
-4 x 8.36 + 2 x 20 = 73.4 um of the 95 um width, and the decoder fills the band
-of about 64 um between the rows.
+face each other across a logic gap. That gap holds the read select, the write
+mask and the write enable of both macros, and the decoder fills the band
+between the rows.
+
+The gap is sized from its pins. Each fakeregfile_64x64 has 208 signal pins on
+its pin edge, at a 0.096 um pitch on M4, so a gap has 416, on 208 M4 tracks
+that both macros share from opposite sides. Their wires leave the gap upward
+or downward on M3 (0.036 um pitch) and M5 (0.048 um pitch). A 20 um gap gives
+555 M3 and 416 M5 tracks, and the routed partitions of ``partition-route-3``
+left their largest cluster of router violations in a 20 um gap. After the
+clock tree of ``partition-base-4`` the north-west gap held 2,191 cells, 609
+of them hold buffers, beside the tile logic. The gap is therefore 24 um (666 M3 and 500 M5
+tracks), which the strips on the banks' other sides give up, since those have
+no rows. Placement may fill a gap to at most 40% (a partial placement
+blockage), against 33 to 48% before, so that mostly the logic that serves the
+pins stands there. A row takes 4 x 8.36 + 2 x 24 = 81.4 um of the 95.04 um
+core width.
 
 The built partition is 97.2 um wide and 133.38 um high. The first routed
 partition, 120.42 um high, reached 57% utilization after its clock tree and

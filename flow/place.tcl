@@ -24,6 +24,17 @@ if {$level eq "stc_slice"} {
 }
 puts "place: global placement done after [expr {[clock seconds] - $started}] s"
 
+# Drop the partial blockages, which guide global placement only. The
+# detailed placer takes them as hard and could not legalize cells there.
+set partial_blockages 0
+foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+        odb::dbBlockage_destroy $blockage
+        incr partial_blockages
+    }
+}
+puts "place: $partial_blockages partial blockages removed"
+
 # Stitch the scan chains by location. The flops are cut into vertical
 # bands of equal count, one a chain, and each chain runs up the left half
 # of its band and back down the right half, so that both ends lie near

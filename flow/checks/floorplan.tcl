@@ -30,7 +30,7 @@ set pin_sides {
     rst_n south M5
     scan_* south M5
 }
-set bank_gap 20.0
+set bank_gap 24.0
 
 # Hold the settings to the targets
 if {$target_utilization != $utilization_target} {

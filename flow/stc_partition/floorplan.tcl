@@ -46,7 +46,8 @@ foreach {slot y} [list a $north_y b $south_y] {
     }
 }
 
-# Cut the rows of the bank bands beside the pin gaps. Wires there can
+# Cut the rows of the bank bands beside the pin gaps, with the banks'
+# halos, which would leave pieces of row too short for a strap. Wires there can
 # leave a pocket only upward, because the banks block M2 and M4 on both
 # sides, and the global router overflowed over the banks next to cells
 # placed in such pockets. Without rows these strips get no taps either.
@@ -89,7 +90,19 @@ foreach {slot y} [list a $north_y b $south_y] {
         [lindex $edges 0] [lindex $edges 1] \
         [lindex $edges 4] [lindex $edges 5] \
         [lindex $edges 8] [lindex $edges 9]] {
-        cut_rows_across $left [expr {round($y * $dbu)}] $right [expr {round(($y + $macro_height) * $dbu)}]
+        cut_rows_across $left [expr {round(($y - $macro_halo) * $dbu)}] $right [expr {round(($y + $macro_height + $macro_halo) * $dbu)}]
+    }
+}
+
+# Cap the cell density in each pin gap, so that mostly the logic that
+# serves the banks' pins stands there and other cells keep out of the
+# tracks that those pins need
+foreach {slot y} [list a $north_y b $south_y] {
+    set banks [slot_banks $slot]
+    foreach {left right} [list [lindex $banks 0] [lindex $banks 1] [lindex $banks 2] [lindex $banks 3]] {
+        set blockage [odb::dbBlockage_create [ord::get_db_block] \
+            [[$left getBBox] xMax] [[$left getBBox] yMin] [[$right getBBox] xMin] [[$right getBBox] yMax]]
+        $blockage setMaxDensity $pin_gap_density
     }
 }
 

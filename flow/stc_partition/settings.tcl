@@ -33,7 +33,13 @@ set core_area [list $core_margin $core_margin \
     [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 set target_utilization 50
 set macro_halo 2.0
-set macro_pin_gap 20.0
+# The gaps between facing banks carry 416 macro pins at a 0.096 um pitch
+# on M4, and their wires leave the gap on M3 and M5. At 20 um the routed
+# partition left its worst violations there, so the gaps take 24 um of the
+# strips beside the banks, which have no rows. Placement fills a gap to
+# at most 40%.
+set macro_pin_gap 24.0
+set pin_gap_density 40
 
 # Pins
 set horizontal_pin_layer M4
@@ -83,8 +89,4 @@ set global_route_hold_repair 1
 set eco_repair 0
 set eco_hold_margin 3.0
 set layer_adjustments {M2 0.2 M3 0.2 M4 0.2 M5 0.2}
-# The detailed router stops after its third pass. The full run had 4,800
-# violations after the third pass and 4,400 after the fourth, in 95
-# minutes, so the rest is left to closure.
-set detail_route_end_iteration 2
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

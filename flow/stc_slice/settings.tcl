@@ -13,6 +13,9 @@ set macro_libs [dict create \
     slow [list $lib_dir/fakeram7_128x64.lib $lib_dir/fakeregfile_64x64.lib] \
     fast [list $lib_dir/fakeram7_128x64.lib $lib_dir/fakeregfile_64x64.lib]]
 set partition_views build/stc_partition/views
+if {[info exists ::env(PARTITION_VIEWS)]} {
+    set partition_views $::env(PARTITION_VIEWS)
+}
 set block_lefs [list $partition_views/stc_partition.lef]
 set block_libs [dict create \
     slow [list $partition_views/stc_partition_slow.lib] \
