@@ -141,18 +141,22 @@ signoff-stc_slice:
 	$(MAKE) gds LEVEL=stc_slice
 	signoff run signoff/stc_slice.toml
 
-# Own checks on the final databases and netlists: scan shift, four-state
-# power-up, floorplan, SLVT share and chain targets, the write mask
-# structure after routing, and flat timing from sign-off's netlists and
-# parasitics
+# Own checks on the final databases and netlists: scan shift, shift
+# timing with scan_en free, four-state power-up, floorplan, SLVT share and
+# chain targets, the write mask structure after routing, and flat timing
+# from sign-off's netlists and parasitics
 CHECK_LOGS := build/checks
 signoff-checks:
 	@mkdir -p $(CHECK_LOGS)
-	$(MAKE) -k check-scan-stc_partition check-scan-stc_slice check-xstate check-targets-stc_partition \
+	$(MAKE) -k check-scan-stc_partition check-scan-stc_slice check-shift-timing-stc_partition \
+		check-shift-timing-stc_slice check-xstate check-targets-stc_partition \
 		check-targets-stc_slice check-write-masks check-flat
 
 check-scan-%:
 	tests/scan/run.sh $* 2>&1 | tee $(CHECK_LOGS)/scan_$*.log
+
+check-shift-timing-%:
+	LEVEL=$* $(OPENROAD) flow/checks/shift_timing.tcl 2>&1 | tee $(CHECK_LOGS)/shift_timing_$*.log
 
 check-xstate:
 	tests/xstate/run.sh 2>&1 | tee $(CHECK_LOGS)/xstate.log

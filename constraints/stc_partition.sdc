@@ -4,7 +4,11 @@ set mode flow
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set mode $::env(SIGNOFF_MODE)
 }
-if {$mode ni {func shift flow}} {
+# Mode shift_free has the clocks and scan delays of shift but leaves
+# scan_en free. OpenSTA passes no clock edge through a clock gate whose
+# SE is held at 1, so the shift timing check uses this mode to time the
+# registers behind the gates. Sign-off never reads it.
+if {$mode ni {func shift shift_free flow}} {
     error "stc_partition.sdc: unknown mode $mode"
 }
 
@@ -12,7 +16,7 @@ source /opt/signoff/sdc.tcl
 
 # Core clock
 set clk_period 888.9
-if {$mode eq "shift"} {
+if {$mode in {shift shift_free}} {
     set clk_period 10000.0
 }
 create_clock -name clk -period $clk_period [get_ports clk]
@@ -86,7 +90,7 @@ set_output_delay {*}$outside -min 0.0 $ring_outputs
 # Scan chains, 4.0 ns each way in shift
 set scan_input_delay $input_delay
 set scan_output_delay $output_delay
-if {$mode eq "shift"} {
+if {$mode in {shift shift_free}} {
     set scan_input_delay 4000.0
     set scan_output_delay 4000.0
 }

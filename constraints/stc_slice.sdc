@@ -4,7 +4,11 @@ set mode flow
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set mode $::env(SIGNOFF_MODE)
 }
-if {$mode ni {func shift flow}} {
+# Mode shift_free has the clocks and scan delays of shift but leaves
+# scan_en free. OpenSTA passes no clock edge through a clock gate whose
+# SE is held at 1, so the shift timing check uses this mode to time the
+# registers behind the gates. Sign-off never reads it.
+if {$mode ni {func shift shift_free flow}} {
     error "stc_slice.sdc: unknown mode $mode"
 }
 
@@ -12,7 +16,7 @@ source /opt/signoff/sdc.tcl
 
 # Core clock
 set clk_period 888.9
-if {$mode eq "shift"} {
+if {$mode in {shift shift_free}} {
     set clk_period 10000.0
 }
 create_clock -name clk -period $clk_period [get_ports clk]
@@ -77,7 +81,7 @@ set_output_delay {*}$apb_outside -min 0.0 [get_ports {apb_prdata* apb_pready apb
 # Scan chains 0 to 7 run on clk and chain 8 on pclk, at 4.0 ns each way
 # in shift and at the channel budget of 400 ps in functional mode
 set core_scan_delay 400.0
-if {$mode eq "shift"} {
+if {$mode in {shift shift_free}} {
     set core_scan_delay 4000.0
 }
 set core_scan_inputs {}

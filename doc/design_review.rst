@@ -193,10 +193,19 @@ These cases also fail under the plan as first written.
        ``scan_en`` free, and fails on any violation or on a scan register
        whose scan input has no timed path (specification, section Scan and
        test).
-     - Sign-off's own shift mode, which times the registers behind clock
-       gates held open by ``scan_en`` (the tool passes the edge where
-       OpenSTA does not), at SS and FF on extracted parasitics. No own
-       script is written. See the first sign-off run.
+     - The shift timing check (``make check-shift-timing-LEVEL``, part of
+       ``make signoff-checks``), which times mode shift_free at SS and FF on
+       the final database and its SPEF and fails on any violation on a path
+       to an SI pin or a scan port and on any scan register whose SI has no
+       timed path. Passed on one routed partition: all 4,476 SI pins timed,
+       worst shift hold +1.3 ps at FF on a gated register, which OpenSTA
+       leaves untimed, with 3,544 others, once ``scan_en`` is held at 1 by
+       case analysis. It failed as
+       it must with ``scan_en`` held at 1, with 10 ps more hold uncertainty
+       and with one register's clock pin open (specification, section Scan
+       and test). Not yet run on the slice. Sign-off's own shift mode, which
+       times the registers behind clock gates held open by ``scan_en``, at
+       SS and FF on extracted parasitics: see the first sign-off run.
    * - C2
      - After a flush the sequencer would carry on from its last state, so the
        next stream starts without ``B(0)`` and its first block is skipped as

@@ -778,15 +778,17 @@ When both resets are asserted together, each must meet its own length.
 Scan and test
 -------------
 
-Scan insertion and the chains are given in section Test. The slice is timed in
-two modes.
+Scan insertion and the chains are given in section Test. Sign-off times the
+slice in two modes, func and shift. The shift timing check adds a third,
+shift_free, which sign-off never reads.
 
-=========  ==========  ==========  ===========
-mode       ``clk``     ``pclk``    ``scan_en``
-=========  ==========  ==========  ===========
-func       888.9 ps    10 ns       0
-shift      10 ns       10 ns       1
-=========  ==========  ==========  ===========
+==============  ==========  ==========  ===========
+mode            ``clk``     ``pclk``    ``scan_en``
+==============  ==========  ==========  ===========
+func            888.9 ps    10 ns       0
+shift           10 ns       10 ns       1
+shift_free      10 ns       10 ns       free
+==============  ==========  ==========  ===========
 
 Sign-off holds ``scan_en`` by case analysis in each mode. The flow's own
 constraints leave it free with an input delay instead. OpenSTA passes no clock
@@ -800,11 +802,7 @@ inputs.
 The same gap remains in sign-off. In shift every gated register is untimed,
 and in func ``scan_en`` = 0 disables every scan input. A hold violation on the
 scan input between two gated registers, after routing or an ECO, therefore
-passes both modes. The shift timing script closes the gap. It reads each final
-routed database, ECO included, with its extracted parasitics, times shift at
-SS and FF with ``scan_en`` free, and fails on any setup or hold violation or
-on any scan register whose scan input has no timed path. The script is built
-with the routed flow.
+passes both modes.
 
 In shift the read enable of every ``stc_sram_2p64x64`` is held low (section
 Test), but the write port still writes shift data, so the contents of every
@@ -816,7 +814,80 @@ check                    runs on                          fails on
 scan shift simulation    each level's netlist after scan  a chain that does not return its
                          stitching                        pattern, or a collision flag from an
                                                           SRAM model
-shift timing script      each final routed database,      a violation at SS or FF, or a scan
+shift timing check       each final routed database,      a violation at SS or FF, or a scan
                          ECO included                     input without a timed path
 sign-off, shift mode     each level                       its own limits
 =======================  ===============================  =====================================
+
+Shift timing check
+~~~~~~~~~~~~~~~~~~
+
+The shift timing check (``flow/checks/shift_timing.tcl``) closes the gap. It
+reads a final routed database and the SPEF that extraction wrote beside it
+(``final.spef`` beside ``final.odb``), reads the level's constraints in mode
+shift_free and propagates the clocks. With ``scan_en`` free, every clock gate
+passes its clock edge, so the registers behind the gates are timed. At SS and
+at FF the check then finds the worst setup and hold path to every shift
+endpoint: the SI pin of each scan register (SDFH), each ``scan_in`` pin of a
+hardened block and each ``scan_out`` port. Paths from a chain register to a
+functional input are not judged, because in shift every register takes its
+scan input and the macro contents are undefined.
+
+The check fails on any of the following:
+
+* a setup or hold violation on a path to a shift endpoint
+* a scan register whose SI has no setup or no hold path, or a ``scan_in`` pin
+  or ``scan_out`` port without one
+* a warning while the SPEF or the constraints are read, or a driver with loads
+  that the SPEF does not annotate
+* a missing database or SPEF, no scan register, or an STA error
+
+You run it on the final database of a level with::
+
+    make check-shift-timing-stc_partition
+
+``make signoff-checks`` runs it for both levels. Each run writes its log to
+``build/checks/shift_timing_LEVEL.log`` and ends with
+``check: shift timing passed`` or ``check: shift timing FAILED with N
+findings``. To time another database, set ``CHECK_DB`` to its path, with its
+SPEF beside it under the same name.
+
+The check has run on one routed partition database with 4,476 scan registers,
+whose routed timing on extracted parasitics was setup WNS -37.4 ps and hold
+WNS -10.3 ps in the flow's own view. It passed, and no SI was left untimed at
+either corner.
+
+======  =====  =====  ===========  ==========
+corner  check  paths  worst slack  violations
+======  =====  =====  ===========  ==========
+SS      setup  4,484  +5,784.3 ps  0
+SS      hold   4,484  +18.2 ps     0
+FF      setup  4,484  +5,878.0 ps  0
+FF      hold   4,484  +1.3 ps      0
+======  =====  =====  ===========  ==========
+
+The worst FF hold path ends at the SI of ``u_decoder.slot_magnitude[3]``,
+which is clocked through the clock gate of ``u_decoder.u_list_stage``. Once
+``scan_en`` is held at 1 by case analysis, as in the shift mode, OpenSTA no
+longer times that path. 3,545 of the SI pins and all 8 ``scan_out`` ports then
+have no path, and the worst FF hold on the rest is +2.0 ps. The check was also run on bad inputs, and failed on
+each.
+
+=============================================  ==========================================
+input                                          result
+=============================================  ==========================================
+``scan_en`` held at 1 by case analysis         FAILED with 4 findings: 3,545 SI pins and
+                                               8 ``scan_out`` ports untimed at SS and FF
+hold uncertainty raised from 10 to 20 ps       FAILED with 1 finding: 327 FF hold
+                                               violations, worst -8.7 ps
+one register's ``CLK`` left open               FAILED with 3 findings: 2 SI pins untimed
+                                               at SS and FF (that register and the next
+                                               in its chain), 2 SPEF warnings
+no SPEF beside the database                    FAILED, nothing timed
+no database at the path                        FAILED, nothing timed
+=============================================  ==========================================
+
+For the first two rows, a copy of the check ran one more command after
+reading the constraints. For the third, the ``CLK`` pin of ``u_decoder.slot_magnitude[3]``
+was disconnected in a copy of the database, read with the original SPEF. The
+slice was not checked, because no routed slice database was at hand.
