@@ -21,10 +21,7 @@ foreach sdc $sdc_files {
 set_propagated_clock [all_clocks]
 puts [format "eco_timing: routed setup WNS %.1f ps, hold WNS %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 
-# Repair and route the changes, where the level asks for it. On the
-# partition this stage crashed twice in the detailed router, on nets that
-# its own extraction had broken, and it is switched off until it has run
-# through with the SPEF above.
+# Repair and route the changes, where the level asks for it
 if {$eco_repair} {
     # Note every cell's place and master, and every net's pins
     proc net_pins {net} {

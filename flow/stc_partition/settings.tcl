@@ -88,8 +88,8 @@ set scan_regroup_by_leaf 1
 
 # Routing
 set global_route_hold_repair 1
-# Repair on the routed database is off, see flow/eco_timing.tcl
-set eco_repair 0
+# Slew and hold repair on the routed wires, timed from routing's SPEF
+set eco_repair 1
 set eco_hold_margin 3.0
 set layer_adjustments {M2 0.2 M3 0.2 M4 0.2 M5 0.2}
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
