@@ -1,38 +1,131 @@
 mutants
 =======
 
-The mutant runs of ``signoff run --only lock,design,bench,mutants`` in the
-continuous integration run on a clean clone, ``LIST_SIZE`` 8. Both levels
-passed the bars (26 of 30 drawn over all modules, 14 of 20 in control
-logic). The bench's twelve runs passed at both levels, with
+The mutant runs of ``signoff run signoff/stc_slice.toml --only
+lock,design,bench,mutants -j 4`` and of the same command on
+``signoff/stc_partition.toml``, on the RTL of commit 8ebecf8 with the bench
+below, ``LIST_SIZE`` 8. The slice run came first and the partition run after
+it. The bench's twelve runs passed at both levels, with
 ``bench_cycles_per_block`` 296.
 
-Survivors are tests that the bench still lacks. They are listed here as
-misses and are the next work on the bench.
+=============  ==============================  ==============================  =======
+level          all modules (bar 26 of 30)      control logic (bar 14 of 20)    verdict
+=============  ==============================  ==============================  =======
+stc_slice      29 of 30 caught, 4 equivalent   17 of 20 caught, 1 equivalent   PASS
+stc_partition  27 of 30 caught                 13 of 20 caught, 1 equivalent   FAIL
+=============  ==============================  ==============================  =======
 
-=============  =======  ====================================================================
-level          mutant   change
-=============  =======  ====================================================================
-stc_partition  2        ``u_sequencer.next_pair`` stuck at 1 (partition sequencer, line 118)
-stc_partition  16       ``!ahead[t][u]`` stuck at 1 in the list stage's best selection
-stc_partition  24       a position compare in the extrinsic stage's ``first_copy``
-stc_partition  29       one select bit of ``pattern_zero`` in the list stage's membership
-stc_partition  90       ``u_decoder.delay_valid[8]`` stuck at 1
-stc_partition  95       the quarter-3 condition of ``out_flips_row_a`` stuck at 1
-stc_partition  106      the sequencer's reset of ``next_read`` never taken
-stc_partition  107      ``read_enable`` of bank b1 stuck at 1 ahead of the scan gate
-stc_partition  108      the reset value of ``ring_next_rd_valid`` inverted
-stc_partition  109      ``ctrl_phase_start`` inverted for ``slot_wen_q``
-stc_slice      27       one syndrome term of the front end inverted
-stc_slice      92       ``phase_x`` stuck at 1 in P3's ``ring_prev_wb_valid``
-stc_slice      98       ``writeback_enable_b`` inverted in one tile's write enable
-stc_slice      99       bit 6 of a corrected-bit counter's upper half stuck at 0
-stc_slice      106      ``acknowledge_synced == request`` stuck at 1 in the APB ready
-=============  =======  ====================================================================
+The partition level misses its control bar by one mutant::
 
-From reading the changes, not from a run: several of these change valid or enable bits that no output reads in
-the runs as they stand (reset values of valid flags, an idle read enable),
-and the counter mutant may need more corrected bits than a short run
-reaches. Mutant 106 at the top lets ``apb_pready`` rise before the core
-answers, and mutant 27 corrupts one syndrome term. Both look like real gaps
-of the bench and need directed cases.
+    FAIL  mutants      1 of 2 items passed, 403 s
+            fail control: 65 % (at least 70), 13 of 20 caught (1 others proved equivalent)
+
+Bench change
+------------
+
+The earlier record listed the APB ready rising before the core answers and a
+corrected-bit counter bit above what short runs reach. Both are caught on the
+current draw, as mutant 108 (``acknowledge_synced == request`` stuck at 1)
+and mutant 100 (bit 6 of ``high_plus_one`` in ``u_corrected_1`` stuck at 0,
+by ``+test=reset_core``, whose random blocks carry every partition counter
+past 0x1040).
+
+Mutant 108 was caught only by the bound on wait states. At 888.9 ps the core
+answers within one ``pclk`` cycle, so a ready that does not wait for the
+acknowledge still returns the right data. ``+test=apb_traffic`` now ends with
+26 accesses at a core clock of three ``pclk`` periods (30.1 ns), where the
+core answers several ``pclk`` cycles late. Neighbouring accesses differ in
+data or error, and a ``FLUSH`` write with two blocks in the window must read
+``FLUSH_BUSY`` in the next access. With the wait-state bound set to 0 in a
+copy of the bench, the mutant fails there::
+
+    BENCH FAIL APB read of 0x000: 0x00000ad2 pslverr 0, expected 0x53544331 pslverr 0
+
+The same copy passes with no mutant. The other eleven runs and the
+``cycles_per_block`` figure are unchanged, and the twelve runs take 9.8 s
+together. Every mutant has the same verdict as with the bench before this
+change, because the saturation run catches mutant 108 first.
+
+Survivors
+---------
+
+Every survivor changes only a signal that no slice port or register can show
+in any sequence that the window sequencer issues. They are listed as misses,
+but no bench of the slice can catch them. Mutants of a partition are drawn in
+``u_partition_0`` at the partition level and in any partition at the slice
+level.
+
+=============  =======  ======================================================  ==========================
+level          mutant   change                                                  why it survives
+=============  =======  ======================================================  ==========================
+stc_slice      28       ``syndrome_term[171]`` inverted in P2's front end B     cancels over four quarters
+stc_slice      92       ``phase_x`` stuck at 1 in P3's ``ring_prev_wb_valid``   P2 ignores it in phase L
+stc_slice      96       ``start_q`` inverted as the enable of P3's              late only in a cycle with
+                        ``data_mode_a_q`` copy of bank 3                        no read data or write
+stc_slice      99       ``writeback_enable_b`` inverted in the write enable     adds writes with an empty
+                        of P0's bank a3                                         mask
+stc_partition  2        ``next_pair`` stuck at 1                                extra reads, unused
+stc_partition  6        ``ring_write_enable[1]`` stuck at 1 at slot B's         slot 1 is always ``DATA``
+                        writeback enable                                        when written
+stc_partition  16       ``!ahead[5][1]`` stuck at 1 in the best selection       already 1 when both valid
+stc_partition  90       ``u_decoder.delay_valid[8]`` stuck at 1                 valid input is unbroken
+stc_partition  95       quarter-3 condition of ``out_flips_row_a`` stuck at 1   same value at quarter 3
+stc_partition  105      the reset of ``next_read`` never taken                  feeds the ring valid only
+stc_partition  106      ``read_enable`` of bank b1 stuck at 1 ahead of the      idle reads, unused
+                        scan gate
+stc_partition  108      reset value of ``ring_next_rd_valid`` inverted          ring valid read by no logic
+stc_partition  109      ``ctrl_phase_start`` inverted as the enable of          stale bits are never used
+                        ``slot_wen_q``
+stc_partition  110      ``start_q`` inverted as the enable of                   as slice mutant 96
+                        ``data_mode_a_q`` of bank 3
+=============  =======  ======================================================  ==========================
+
+Mutant 28 inverts the term of position ``16k + 11`` in syndrome bit 5, the
+same term in every quarter. The front end restarts the syndrome at quarter 0
+and reports it after quarter 3, so bit 5 is inverted four times and comes out
+right. The syndrome is used only at that report. Its input condition is well
+covered: in the model, P2 decodes 93 codewords B in the workload case and 118
+in the heavy case with syndrome bit 5 set and a flip, and every one of them
+would go wrong if the bit did.
+
+``ring_next_rd_valid`` reaches only the next partition's
+``column_receive_valid``, which only an RTL assertion reads, and the mutated
+netlist has no assertions. Mutants 105 and 108 change nothing else, and
+mutant 2 adds to it only reads of slot B in phase X while the next partition
+does not decode. Those reads meet no write, because slot B is loaded only in
+phase L and written in phase X only by the next partition's writeback.
+Mutant 92 raises P3's ``ring_prev_wb_valid`` in phase L, where P2's slot B
+takes its row writeback and does not select the ring.
+
+Mutants 99 and 6 need the two codewords of a pair to have different enables.
+In the base revision they are always equal (section Slot states of the
+specification), so mutant 99 only adds writes whose mask is empty, and mutant
+6 changes an enable that a valid of 0 masks, or sets one that is already 1
+because slot 1 is ``DATA`` whenever it is decoded. The ECO revision would
+show both, but it is not in the RTL.
+
+Mutant 109 takes the slot enables of the previous phase. They differ only in
+the slot loaded in that phase, and no pair that contains it is decoded in the
+next phase (its row slot is then ``next_slot``, or the pair belongs to the
+other phase). Mutants 96 and 110 set a copy of the data mode one cycle late,
+in the first cycle of a phase, when no read data is selected and no write is
+made. Mutant 106 reads bank b1 in every cycle, and its address never meets a
+write, because writeback trails the reads by ``W`` = 15 positions, which is
+not a multiple of 4, and loads keep their offset from the phase start.
+
+Mutant 16 forbids pattern 5 as best while pattern 1 is valid. Both valid
+means that pattern 5 has syndrome 0 and pattern 1 corrects ``LRP_2``, so
+their candidates and metrics are equal and pattern 1 wins the tie anyway.
+Mutant 90 clocks the last sign stages and the extrinsic stage in every cycle,
+which changes nothing, because the decoder input is valid for all 128 cycles
+of a phase. Mutant 95 loads the flip count at every quarter, and the value at
+quarter 3, which is the one reported, is the same.
+
+Not run
+-------
+
+Coverage, gate-level simulation and the ECO revision (``+revision=eco``) were
+not run. The partition unit test, which drives ``stc_partition`` on its own
+ports and could see ``ring_next_rd_valid``, is not a bench of either
+sign-off configuration and was not run. The partition level's control bar
+stays failed.

@@ -42,8 +42,8 @@ module stc_slice_tb;
   // Handshake bounds. The acknowledge toggles after the request register,
   // then passes two pclk synchronizer stages and the pready register, so no
   // access can complete in fewer than APB_WAIT_MIN wait states. An earlier
-  // pready has not waited for the core, which fails only when the core
-  // answers late.
+  // pready has not waited for the core, whose answer is then wrong only
+  // when the core answers late (see late_core_accesses).
   localparam int APB_WAIT_MIN     = 4;
   localparam int APB_WAIT_LIMIT   = 12;
   localparam int LLR_WAIT_LIMIT   = 4000;
@@ -172,14 +172,14 @@ module stc_slice_tb;
 
   // Clocks
 
+  // Take the period again in every cycle, so that a test can slow the core
+  // clock for a while
   initial begin : core_clock
     real high_ns;
-    real low_ns;
     wait (clocks_on);
-    high_ns = real'($rtoi(clk_period_ns * 500.0 + 0.5)) / 1000.0;
-    low_ns  = clk_period_ns - high_ns;
     forever begin
-      #(low_ns);
+      high_ns = real'($rtoi(clk_period_ns * 500.0 + 0.5)) / 1000.0;
+      #(clk_period_ns - high_ns);
       clk = 1'b1;
       #(high_ns);
       clk = 1'b0;
@@ -532,6 +532,8 @@ module stc_slice_tb;
   int apb_start_cycle = 0;
   int apb_end_cycle   = 0;
   int apb_waits       = 0;
+  int apb_waits_most  = 0;
+  int apb_wait_limit  = APB_WAIT_LIMIT;
 
   task automatic apb_access(input logic write, input logic [11:0] address, input logic [31:0] wdata,
                             output logic [31:0] rdata, output logic error, output logic done);
@@ -567,9 +569,10 @@ module stc_slice_tb;
         break;
       end
       apb_waits = apb_waits + 1;
-      if (apb_waits > APB_WAIT_LIMIT)
+      apb_waits_most = apb_waits > apb_waits_most ? apb_waits : apb_waits_most;
+      if (apb_waits > apb_wait_limit)
         fail($sformatf("APB %s of 0x%03h not completed within %0d wait states",
-                       write ? "write" : "read", address, APB_WAIT_LIMIT));
+                       write ? "write" : "read", address, apb_wait_limit));
     end
     rdata = apb_rdata_q;
     error = apb_error_q;
@@ -1178,10 +1181,71 @@ module stc_slice_tb;
     check_counters();
   endtask
 
+  // Change the core clock from the next cycle on, with its own access bound
+  task automatic set_core_period(input real period_ns, input int wait_limit);
+    @(posedge clk);
+    clk_period_ns  = period_ns;
+    clk_drive_ns   = 0.25 * period_ns;
+    apb_wait_limit = wait_limit;
+  endtask
+
+  // With the core clock at LATE_CORE_RATIO pclk periods, the core answers
+  // a request several pclk cycles after it is raised, so a ready that does
+  // not wait for the acknowledge returns the answer of the access before.
+  // Neighbouring accesses below differ in data or error for that reason.
+  // Two blocks are held in the window, so that a FLUSH write must read as
+  // busy in the next access.
+  localparam real LATE_CORE_RATIO  = 3.0;
+  localparam int  LATE_CORE_ROUNDS = 3;
+
+  task automatic late_core_accesses(input int slot);
+    logic [31:0] status;
+    real nominal_ns;
+    require_unchanged(slot);
+    expect_prefix(slot, 2);
+    start_llr(slot * SLOT_LLR, 2 * LLR_BEATS);
+    wait (!llr_busy);
+    clk_idle(800);
+
+    // Serve every access at the slow core clock. The core's part of an
+    // access, about five clk cycles, is counted twice as in APB_WAIT_LIMIT.
+    nominal_ns = clk_period_ns;
+    set_core_period(LATE_CORE_RATIO * pclk_period_ns,
+                    APB_WAIT_LIMIT + 2 * $rtoi($ceil(5.0 * LATE_CORE_RATIO)));
+    note($sformatf("core clock slowed to %0.3f ns, %0d blocks held in the window", clk_period_ns,
+                   blocks_in_seen - blocks_out_seen));
+    apb_waits_most = 0;
+    for (int round = 0; round < LATE_CORE_ROUNDS; round++) begin
+      apb_expect(ADDR_ID, ID_VALUE, 1'b0);
+      apb_expect(12'h01C, 32'h0, 1'b1);
+      apb_expect(ADDR_CONFIG, CONFIG_VALUE, 1'b0);
+      apb_write(counter_address(BLOCKS_IN), random_word(), 1'b1);
+      apb_expect(counter_address(BLOCKS_IN), 32'(blocks_in_seen), 1'b0);
+      apb_expect(ADDR_CONTROL, 32'h0, 1'b0);
+      apb_expect(counter_address(BLOCKS_OUT), 32'(blocks_out_seen), 1'b0);
+      apb_expect(ADDR_STATUS, 32'(1 << STALL_IN), 1'b0);
+    end
+
+    // Check that the flush is busy in the access right after its write
+    apb_write(ADDR_CONTROL, CONTROL_FLUSH, 1'b0);
+    read_status(status);
+    if (!status[FLUSH_BUSY])
+      fail($sformatf("STATUS is 0x%01h in the access after a FLUSH write with the core clock at %0.3f ns",
+                     status, clk_period_ns));
+    note($sformatf("%0d accesses at the slow core clock, up to %0d wait states, flush busy",
+                   8 * LATE_CORE_ROUNDS + 2, apb_waits_most));
+
+    // Finish the flush at the nominal clock
+    set_core_period(nominal_ns, APB_WAIT_LIMIT);
+    flush_stream(1'b1, 1'b0);
+    check_at_rest();
+  endtask
+
   task automatic test_apb_traffic();
     logic [31:0] status;
     logic cleared;
     load_case(0, "heavy");
+    load_case(1, "noiseless");
     power_on();
     llr_idle_percent = 10;
     hd_stall_percent = 10;
@@ -1216,6 +1280,8 @@ module stc_slice_tb;
       flush_stream(1'b1, 1'b0);
     end
     check_at_rest();
+    llr_idle_percent = 0;
+    late_core_accesses(1);
   endtask
 
   task automatic test_reset_core();
