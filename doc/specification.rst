@@ -681,10 +681,67 @@ Partitions route M1 to M5, so the top has M6 and M7 over them. The top routes
 the load bus, the drain bus and the ring wrap link there, with repeaters
 placed in the channels. The wrap link joins P3's east ring pins to P0's west
 ring pins, about 420 um along the arm, in one cycle from register to register.
-Each wrap net gets three repeaters (BUFx6f), one in each channel at the height
-of its pins, so that every stage is about 107 um of M6. They are placed before
-global placement, fixed, and kept out of repair, because repair and
-legalization left single repeaters far from the wire in the first routed top.
+Each wrap net gets three repeaters (BUFx6f), one in each channel, so that a
+stage spans about 107 um of the arm. They are placed before global placement,
+fixed, and kept out of repair, because repair and legalization left single
+repeaters far from the wire in the first routed top. The wires between the
+partitions have 488.9 ps of the cycle (the sender keeps 250 ps and the
+receiver 150 ps).
+
+The neighbour hops cross every channel on M4 at the heights of the ring pins,
+from 44.0 to 93.8 um above the die's south edge. No repeater stands in that
+band, because a stage cannot drop its via stack through the hop wires. The
+nets whose pins lie in the lower half of the band take channel rows below it
+and the others rows above it, 1.08 um clear of the band, one net a row and in
+the order of their pins. A net keeps its row in all three channels, so the two
+middle stages are straight, and the first and last stages each add a jog of
+26.0 to 36.0 um. Neighbouring nets take turns over three columns across the
+channel, so that their via stacks stand apart.
+
+One net a row (0.27 um) rather than the pin pitch (0.192 um) is needed because
+the global router leaves only 3 of M6's 9 tracks per GCell (0.57 um) free over
+a partition, about one track every 0.19 um. This was measured on a global
+route of a single wrap net. At the pin pitch the wrap stages alone fill M6
+over the partitions.
+
+In the channel boxes where the repeaters stand, the global router keeps 10% of
+M2 and M3 and 50% of M4 and M5 (``wrap_zone_adjustments``), so that a stage
+rises from its repeater to M6 instead of running along the channel. The
+placement records these boxes in the database as the block property
+``wrap_repeater_zones``, and global routing stops if the property is missing.
+A box ends with the channel's rows. A box that reaches over a partition
+reduces edges whose capacity the partition's obstruction has already taken,
+and the capacity then wraps round to 65,535 tracks (GRT-0113).
+
+The figures below come from a global route of the top on the views of a
+partition built from the RTL before the ring input registers, whose ring
+outputs still take 423 ps from the clock pin at SS. The first column is the
+routed top before this placement, the second the global route with the
+repeaters in the channel rows at the pin pitch, and the third the global
+route with one net a row.
+
+=========================================  ==============  ==============  ==============
+item                                       earlier top,    pin pitch,      one net a row,
+                                           routed          global route    global route
+=========================================  ==============  ==============  ==============
+wrap link setup slack at SS                -288.9 ps       -134.5 ps       -26.3 ps
+worst path, stages 1 to 4 (wire delay)     195 to 293 ps   113.9, 123.0,   137.0, 96.2,
+                                           a stage         121.7, 124.9    98.5, 54.0 ps
+                                                           ps
+worst path, P0 pin to P3 pin               not measured    704.2 ps        601.8 ps
+stage wire delay over all 1,040 stages     not measured    14.1 to 232.6   14.2 to 159.1
+                                                           ps, median      ps, median
+                                                           60.2 ps         54.2 ps
+global route overflow                      not measured    0               0
+stages with more than 20 um on M2 to M5    all             not counted     861 of 1,040
+=========================================  ==============  ==============  ==============
+
+The wrap link does not meet its budget yet. The worst path spends 601.8 ps
+between the partitions' pins against 488.9 ps, and its stages take 124 to
+176 ps with the repeater against the 55 to 62 ps of a stage on M6. Of the
+1,040 stages 861 still carry more than 20 um on M2 to M5 instead of running
+over the partitions on M6. The global router takes 408 of them through the
+north band, and the paths of the other 453 were not traced.
 
 Power
 -----

@@ -13,6 +13,25 @@ foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Take the thin layers out of the channels where the wrap repeaters stand,
+# so that each stage rises from its repeater straight to M6 and M7. With
+# those layers free the router ran the stages up the channels to the north
+# band and back, at 195 to 293 ps a stage.
+if {$level eq "stc_slice"} {
+    set zones [odb::dbStringProperty_find $block wrap_repeater_zones]
+    if {$zones eq "NULL"} {
+        error "global_route: the database holds no wrap repeater zones"
+    }
+    set units [$block getDbUnitsPerMicron]
+    foreach zone [$zones getValue] {
+        set region [lmap value $zone {expr {double($value) / $units}}]
+        foreach {layer adjustment} $wrap_zone_adjustments {
+            set_global_routing_region_adjustment $region -layer $layer -adjustment $adjustment
+        }
+    }
+    puts "global_route: [llength [$zones getValue]] wrap repeater zones, adjusted $wrap_zone_adjustments"
+}
+
 # Route
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 puts "global_route: routed after [expr {[clock seconds] - $started}] s"

@@ -121,6 +121,48 @@ which changes nothing, because the decoder input is valid for all 128 cycles
 of a phase. Mutant 95 loads the flip count at every quarter, and the value at
 quarter 3, which is the one reported, is the same.
 
+Ring port checks
+----------------
+
+Checks on the partitions' ring ports were tried in a version of the bench that was not kept. For
+each link from partition ``p`` to ``p+1``, it read the partition ports
+through ``dut.u_partition_N`` and required that:
+
+* ``ring_next_rd_valid`` of ``p`` is 0 from two cycles after its ``rst_n`` is
+  low, and otherwise 1 exactly in cycles ``s+4`` to ``s+131`` after a phase X
+  start pulse in cycle ``s`` whose ``ctrl_pair_en`` has bit ``p+1`` set,
+* ``ring_prev_wb_valid`` of ``p+1`` follows that valid 12 cycles later (one
+  ring hop and ``DECODE_LATENCY``), and is 0 otherwise,
+* ``ring_prev_wb_en`` of ``p+1`` has both bits equal to ``ctrl_slot_wen`` of
+  slot ``2p+1`` whenever ``ring_prev_wb_valid`` is 1.
+
+The twelve runs passed on the unmodified RTL in 9.55 s together, with
+``cycles_per_block`` 296. Each check was seen to fail once, with one port
+forced for one cycle in a further copy::
+
+    BENCH FAIL P1 to P2 ring: ring_next_rd_valid of P1 is 1, expected 0 (no cross pair of P2 due)
+    BENCH FAIL P1 to P2 ring: ring_prev_wb_valid of P2 is 0, expected 1 for the quarter sent 12 cycles before
+    BENCH FAIL P3 to P0 ring: ring_prev_wb_en of P0 is 01 with slot 7 enabled
+    BENCH FAIL P3 to P0 ring: ring_next_rd_valid of P3 is 1 while P3 is in reset
+
+With that version, ``signoff run signoff/stc_partition.toml --only
+lock,design,bench,mutants -j 3`` caught mutants 2 and 108 in
+``+test=saturation`` and met both bars, with 28 of 30 caught over all
+modules and 14 of 20 in control logic (1 proved equivalent). Its design check
+failed, because sign-off does not allow a bench to reach inside the design::
+
+    FAIL  design       13 of 14 items passed, 2 s
+            fail bench/inside: 36 places where the bench reaches inside the design: ...
+    PASS  bench        15 of 15 items passed, 223 s
+    PASS  mutants      2 of 2 items passed, 451 s
+
+The checks are therefore not in the bench, and the verdicts in the first
+table stand. Mutant 105 survived it too. In the sequencer, its ``next_read`` is cleared
+one edge after the reset by ``read_active``, and ``ring_next_rd_valid`` has
+a reset of its own, so the mutant shows only after a partition reset of a
+single cycle, which is shorter than the minimum ``rst_n`` length of the
+interface description. The slice level was not run with that version.
+
 Not run
 -------
 

@@ -6,6 +6,8 @@ set block [ord::get_db_block]
 # BUFx12, with about 100 um of M6 a stage at 55 to 62 ps
 set repeater_master BUFx6f_ASAP7_75t_L
 set repeater_reach 10.0
+set repeater_columns 3
+set repeater_clearance 1.08
 
 # Find the partitions from west to east
 set partitions {}
@@ -88,6 +90,80 @@ for {set index 0} {$index < [llength $partitions] - 1} {incr index} {
     lappend channels [dict create name "[$west getName]/[$east getName]" \
         left $left right $right centre $centre]
 }
+
+# Find the heights at which the neighbour hops cross the channels. A
+# repeater at those heights cannot drop its via stack through the hops'
+# M4 wires, and the router then took its stages up the channel on M2 and
+# M3 to the north band instead of over the partitions on M6.
+set units [$block getDbUnitsPerMicron]
+set edge_reach [expr {$units / 2}]
+set hop_heights {}
+for {set index 0} {$index < [llength $partitions] - 1} {incr index} {
+    set west [lindex $partitions $index]
+    set east [lindex $partitions [expr {$index + 1}]]
+    foreach iterm [$east getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
+            continue
+        }
+        set iterms [$net getITerms]
+        if {[llength $iterms] != 2 || [lsearch -exact [lmap other $iterms {$other getInst}] $west] < 0} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        if {$x - [[$east getBBox] xMin] < $edge_reach} {
+            lappend hop_heights $y
+        }
+    }
+}
+if {[llength $hop_heights] == 0} {
+    error "repeaters: no neighbour hops found between the partitions"
+}
+set hop_low [tcl::mathfunc::min {*}$hop_heights {*}[lmap entry $wrap_nets {lindex $entry 3}]]
+set hop_high [tcl::mathfunc::max {*}$hop_heights {*}[lmap entry $wrap_nets {lindex $entry 3}]]
+puts [format "repeaters: %d hop wires cross the channels from %.3f to %.3f um" \
+    [llength $hop_heights] [expr {double($hop_low) / $units}] [expr {double($hop_high) / $units}]]
+
+# Plan a spot for each net's repeaters. The nets below the middle of the
+# band take rows below it and the others rows above it, one net a row in
+# the order of their pins. The global router leaves only 3 of M6's 9
+# tracks a GCell free over a partition, one for every 0.19 um, so stages
+# at the pins' pitch of 0.192 um filled M6 and ran on M2 and M3 through
+# the north band. Neighbouring nets take turns over the columns to keep
+# their via stacks apart.
+set clearance [expr {int($repeater_clearance * $units)}]
+set row_height [[[ord::get_db] findMaster $repeater_master] getHeight]
+set middle [expr {($hop_low + $hop_high) / 2}]
+set lower {}
+set upper {}
+foreach entry [lsort -integer -index 3 $wrap_nets] {
+    if {[lindex $entry 3] < $middle} {
+        lappend lower $entry
+    } else {
+        lappend upper $entry
+    }
+}
+set planned {}
+set jogs {}
+set top [expr {$hop_low - $clearance - $row_height / 2}]
+set count [llength $lower]
+for {set index 0} {$index < $count} {incr index} {
+    set entry [lindex $lower $index]
+    set y [expr {$top - ($count - 1 - $index) * $row_height}]
+    lappend planned [concat $entry $y [expr {$index % $repeater_columns}]]
+    lappend jogs [expr {abs([lindex $entry 3] - $y)}]
+}
+set bottom [expr {$hop_high + $clearance + $row_height / 2}]
+set count [llength $upper]
+for {set index 0} {$index < $count} {incr index} {
+    set entry [lindex $upper $index]
+    set y [expr {$bottom + $index * $row_height}]
+    lappend planned [concat $entry $y [expr {$index % $repeater_columns}]]
+    lappend jogs [expr {abs([lindex $entry 3] - $y)}]
+}
+puts [format "repeaters: %d nets below the hops and %d above, %.3f to %.3f um from their pins" \
+    [llength $lower] [llength $upper] [expr {double([tcl::mathfunc::min {*}$jogs]) / $units}] \
+    [expr {double([tcl::mathfunc::max {*}$jogs]) / $units}]]
 
 # Collect the rows of one site in one channel
 proc channel_rows {channel site} {
@@ -225,8 +301,8 @@ if {$repeater_cell eq "NULL"} {
     error "repeaters: no master $repeater_master"
 }
 set chains {}
-foreach entry [lsort -integer -index 3 $wrap_nets] {
-    lassign $entry net driver load y
+foreach entry $planned {
+    lassign $entry net driver load pin_y y column
     set base [string map {\\ {} [ _ ] {}} [$net getName]]
     set order [expr {[$driver getInst] eq $east_end ? [lreverse $channels] : $channels}]
     set buffers {}
@@ -245,40 +321,77 @@ foreach entry [lsort -integer -index 3 $wrap_nets] {
         set previous $output
     }
     $load connect $previous
-    lappend chains [list $net $y $buffers]
+    lappend chains [list $net $y $column $buffers]
 }
 
-# Place the buffers channel by channel, nets from south to north
-set units [$block getDbUnitsPerMicron]
+# Place the buffers channel by channel, nets from south to north, and
+# note the box of the buffers on each side of the hop band. The box ends
+# with the channel's rows, because a region that reaches over a partition
+# reduces edges that its obstruction has already emptied, and their
+# capacity wraps round to 65,535 tracks (GRT-0113).
 set reach [expr {int($repeater_reach * $units)}]
+set zones {}
 foreach channel $channels {
     set rows [channel_rows $channel [[$repeater_cell getSite] getName]]
     set obstacles [channel_obstacles $channel $rows]
+    set pitch [expr {([dict get $channel right] - [dict get $channel left]) / $repeater_columns}]
     set placed 0
     set worst 0
     set used_rows {}
+    set sides [dict create below {} above {}]
     foreach chain $chains {
-        lassign $chain net y buffers
+        lassign $chain net y column buffers
+        set x [expr {[dict get $channel left] + int(($column + 0.5) * $pitch)}]
         foreach pair $buffers {
             lassign $pair buffer buffer_channel
             if {[dict get $buffer_channel name] ne [dict get $channel name]} {
                 continue
             }
-            set offset [place_repeater $buffer $channel $rows obstacles [dict get $channel centre] $y $reach]
+            set offset [place_repeater $buffer $channel $rows obstacles $x $y $reach]
             set worst [expr {max($worst, $offset)}]
-            dict set used_rows [[$buffer getBBox] yMin] 1
+            set box [$buffer getBBox]
+            if {[$box yMax] > $hop_low && [$box yMin] < $hop_high} {
+                error "repeaters: [$buffer getName] stands among the hop wires"
+            }
+            dict lappend sides [expr {[$box yMin] < $middle ? "below" : "above"}] [$box yMin] [$box yMax]
+            dict set used_rows [$box yMin] 1
             incr placed
         }
+    }
+    dict for {side heights} $sides {
+        if {[llength $heights] == 0} {
+            continue
+        }
+        set low [tcl::mathfunc::min {*}$heights]
+        set high [tcl::mathfunc::max {*}$heights]
+        set lefts {}
+        set rights {}
+        foreach row $rows {
+            set box [$row getBBox]
+            if {[$box yMin] >= $low && [$box yMax] <= $high} {
+                lappend lefts [$box xMin]
+                lappend rights [$box xMax]
+            }
+        }
+        lappend zones [list [tcl::mathfunc::max [dict get $channel left] {*}$lefts] $low \
+            [tcl::mathfunc::min [dict get $channel right] {*}$rights] $high]
     }
     puts [format "repeaters: channel %s at x %.3f um, %d buffers on %d rows, at most %.3f um from its spot" \
         [dict get $channel name] [expr {double([dict get $channel centre]) / $units}] \
         $placed [dict size $used_rows] [expr {double($worst) / $units}]]
 }
 
+# Record the repeater zones for the global router, which takes the thin
+# layers out of them
+odb::dbStringProperty_create $block wrap_repeater_zones $zones
+foreach zone $zones {
+    puts [format "repeaters: zone %.3f %.3f %.3f %.3f um" {*}[lmap value $zone {expr {double($value) / $units}}]]
+}
+
 # Keep repair and legalization off the chains
 set repeater_pins {}
 foreach chain $chains {
-    foreach pair [lindex $chain 2] {
+    foreach pair [lindex $chain 3] {
         set name [[lindex $pair 0] getName]
         lappend repeater_pins $name/A $name/Y
     }

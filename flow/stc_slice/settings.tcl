@@ -128,6 +128,9 @@ set eco_repair 0
 set eco_hold_margin 3.0
 # M6 and M7 carry no cell pins, so they keep less in reserve
 set layer_adjustments {M2 0.2 M3 0.2 M4 0.2 M5 0.2 M6 0.1 M7 0.1}
+# Share of each layer taken out of the channels where the wrap repeaters
+# stand
+set wrap_zone_adjustments {M2 0.9 M3 0.9 M4 0.5 M5 0.5}
 # The detailed router stops after its third pass, as in the partition.
 # The first full run still had 5,200 violations at the start of its
 # second pass.
