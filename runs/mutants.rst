@@ -163,11 +163,59 @@ a reset of its own, so the mutant shows only after a partition reset of a
 single cycle, which is shorter than the minimum ``rst_n`` length of the
 interface description. The slice level was not run with that version.
 
+Partition port bench
+--------------------
+
+The partition level now has a second bench, ``stc_partition_port_tb``,
+registered as an ``[[extra_bench]]`` with seeds 1 to 4. It drives one
+``stc_partition`` on its own ports with ``ctrl_index`` 0 and its ring looped
+back as a ring of one, so ``ring_next_rd_valid`` is a port that the bench
+reads. The phase commands carry noise in every field outside the start
+pulses, and ``rst_n`` is pulsed low for single cycles in mid-phase. One
+cycle is the partition's share of the minimum in the interface description
+(its boundary register and one edge of reset). The bench checks:
+
+* the ring read valid in cycles ``s+4`` to ``s+131`` of a phase X whose
+  ``ctrl_pair_en`` has bit 1 set, and 0 otherwise,
+* the writeback valid 12 cycles after each read quarter, and its enables
+  against bit 7 of ``ctrl_slot_wen``,
+* ``stat_valid`` for both codewords of every decoded pair, and
+  ``stat_flips`` of 0 when neither half is written back,
+* 64 drain beats from ``s+4`` for every drain at this partition, with the
+  signs of the loaded tiles when the slot was not written since its load,
+* every valid at 0 from two cycles after ``rst_n`` is low, and ``scan_out``
+  at 0.
+
+Each check was seen to fail once in a scratch copy that forces the port for
+one cycle, for example::
+
+    BENCH FAIL ring_next_rd_valid is 1 during reset (cycle 933, 828948)
+    BENCH FAIL ring_prev_wb_en is 11 with slot 7 not enabled (cycle 474, 421356)
+    BENCH FAIL drain beat 0 is ffffffffffffffff, expected 0000000000000000 (cycle 610, 542124)
+
+Its four runs take about 0.25 s together. With it,
+``signoff run signoff/stc_partition.toml --only lock,design,bench,mutants -j 3``
+passed on the RTL of commit e78f53f::
+
+    PASS  mutants      2 of 2 items passed, 456 s
+            note: control: 65.0% by the design's own bench alone, which is what binds at a release
+
+=============================  ==============================  ==============================
+bench                          all modules (bar 26 of 30)      control logic (bar 14 of 20)
+=============================  ==============================  ==============================
+slice bench alone              27 of 30 caught                 13 of 20 caught, 1 equivalent
+with the partition port bench  29 of 30 caught                 17 of 20 caught, 1 equivalent
+=============================  ==============================  ==============================
+
+The port bench caught mutants 2, 6, 105, 106, 108 and 109. Mutants 16, 90,
+95 and 110 still survive. The mutant stage took 456 s, against 403 s in the
+first run of this record, on a machine shared with other jobs.
+
 Not run
 -------
 
 Coverage, gate-level simulation and the ECO revision (``+revision=eco``) were
 not run. The partition unit test, which drives ``stc_partition`` on its own
 ports and could see ``ring_next_rd_valid``, is not a bench of either
-sign-off configuration and was not run. The partition level's control bar
-stays failed.
+sign-off configuration and was not run. The extra bench does not count at a
+release, where the partition level's control bar stays at 13 of 20.

@@ -70,3 +70,12 @@ reason = "scan flops replace the functional flops after synthesis and the chains
 what = "unread_input"
 names = ["ring_prev_rd_valid"]
 reason = "read only by the RTL assertion that checks the ring schedule; the receiving partition follows its own sequencer"
+
+# The slice's ports do not show a partition's ring_next_rd_valid, which
+# feeds only the next partition's unread ring_prev_rd_valid. This bench
+# loops one partition's ring back onto itself and checks the ring, drain
+# and report ports directly.
+[[extra_bench]]
+top = "stc_partition_port_tb"
+files = ["tests/unit/stc_partition_port_tb.sv"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3", "+seed=4"]
