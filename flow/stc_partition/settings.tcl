@@ -88,8 +88,11 @@ set scan_regroup_by_leaf 1
 
 # Routing
 set global_route_hold_repair 1
-# Slew and hold repair on the routed wires, timed from routing's SPEF
-set eco_repair 1
+# Slew and hold repair on the routed wires, timed from routing's SPEF. It
+# ran through on the converged routing of partition-route-4 (53 cells, 850
+# nets rerouted), but the router's passes then stuck at 7 violations and
+# were stopped, so the final database is the routed one.
+set eco_repair 0
 set eco_hold_margin 3.0
 set layer_adjustments {M2 0.2 M3 0.2 M4 0.2 M5 0.2}
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
