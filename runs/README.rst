@@ -30,6 +30,9 @@ partition-route-2       stc_partition  8          routing    -153.9    -994 ps  
 slice-route-2           stc_slice      8          routing    +107.8    0        -53.3  0         14,141 (top)  74,027
 partition-route-3       stc_partition  8          routing    -72.7     -1.07 ns -10.2  0         32,141        6,333
 slice-route-3           stc_slice      8          routing    -288.9    -12.0 ns -9.5   0         see record    74,027
+partition-base-4        stc_partition  8          routing    -37.4     -4.29 ns -10.3  0         32,085        6,388
+partition-route-4       stc_partition  8          routing    -38.1     -800 ps  -1.6   0         31,768        6,335
+slice-grt-4             stc_slice      8          grt        -168.8    -1.28 ns +5.4   0         11,060 (top)  74,027
 ======================  =============  =========  =========  ========  =======  =====  ========  ============  ==========
 
 Area is the placed standard-cell and macro area of a partition, and the die
@@ -59,3 +62,10 @@ Records
 * ``signoff-second.rst``: the whole sign-off of both levels on those runs.
 * ``scan_shift.rst``, ``four_state.rst``, ``flat_timing.rst`` and
   ``targets.rst``: the project's own checks.
+* ``partition-base-4.rst``: the RTL and scripts of ``partition-route-3``
+  built again on a new machine, as a reference.
+* ``partition-route-4.rst``: ring inputs registered at the boundary, copies
+  of the phase register, new port budgets, wider pin gaps, denser straps,
+  and detailed routing to convergence (no violations).
+* ``slice-grt-4.rst``: the top through global routing on the views of
+  ``partition-route-4``, the wrap link at -177.9 ps.
