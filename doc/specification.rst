@@ -602,6 +602,12 @@ With the first partition size, the long arm is 4 x 95 + 3 x 10 = 410 um long.
 The short arm is sized from the top's synthesis, and the outline of the slice
 is fixed at RTL freeze.
 
+The RTL is frozen from commit 3856225, with the partition's ring inputs
+registered at the boundary and the phase register copied per bank. The
+outlines are frozen with it: the partition at 97.2 x 133.38 um and the
+slice's L in a bounding box of 421.632 x 247.32 um. A later RTL change must
+name the report, review or failing test that calls for it.
+
 Slice pins
 ~~~~~~~~~~
 

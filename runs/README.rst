@@ -17,23 +17,23 @@ cells, and its area the L's die area. DRC is not reached before routing. The rou
 The global-route overflow of ``partition-route-2`` is not recorded (n/a),
 because its log was overwritten.
 
-======================  =============  =========  =========  ========  =======  =====  ========  ============  ==========
-run                     level          LIST_SIZE  stage      WNS (ps)  TNS      hold   overflow  cells         area (um2)
-======================  =============  =========  =========  ========  =======  =====  ========  ============  ==========
-partition-l8-place      stc_partition  8          placement  -152.0    -462 ns  n/a    10.8%     40,924        7,533
-partition-l4-place      stc_partition  4          placement  +0.5      0        n/a    n/a       25,845        5,799
-partition-l8-place-2    stc_partition  8          placement  +5.4      0        n/a    n/a       28,539        6,024
-slice-place             stc_slice      8          placement  +2.7      0        n/a    0.24      12,543 (top)  64,009
-partition-route         stc_partition  8          routing    +87.6     0        -34.0  0         33,398        6,430
-slice-route             stc_slice      8          routing    +122.9    0        -46.3  0         13,068 (top)  68,563
-partition-route-2       stc_partition  8          routing    -153.9    -994 ps  -31.4  n/a       31,151        6,229
-slice-route-2           stc_slice      8          routing    +107.8    0        -53.3  0         14,141 (top)  74,027
-partition-route-3       stc_partition  8          routing    -72.7     -1.07 ns -10.2  0         32,141        6,333
-slice-route-3           stc_slice      8          routing    -288.9    -12.0 ns -9.5   0         see record    74,027
-partition-base-4        stc_partition  8          routing    -37.4     -4.29 ns -10.3  0         32,085        6,388
-partition-route-4       stc_partition  8          routing    -38.1     -800 ps  -1.6   0         31,768        6,335
-slice-grt-4             stc_slice      8          grt        -168.8    -1.28 ns +5.4   0         11,060 (top)  74,027
-======================  =============  =========  =========  ========  =======  =====  ========  ============  ==========
+======================  =============  =========  =========  ========  ========  =====  ========  ============  ==========
+run                     level          LIST_SIZE  stage      WNS (ps)  TNS       hold   overflow  cells         area (um2)
+======================  =============  =========  =========  ========  ========  =====  ========  ============  ==========
+partition-l8-place      stc_partition  8          placement  -152.0    -462 ns   n/a    10.8%     40,924        7,533
+partition-l4-place      stc_partition  4          placement  +0.5      0         n/a    n/a       25,845        5,799
+partition-l8-place-2    stc_partition  8          placement  +5.4      0         n/a    n/a       28,539        6,024
+slice-place             stc_slice      8          placement  +2.7      0         n/a    0.24      12,543 (top)  64,009
+partition-route         stc_partition  8          routing    +87.6     0         -34.0  0         33,398        6,430
+slice-route             stc_slice      8          routing    +122.9    0         -46.3  0         13,068 (top)  68,563
+partition-route-2       stc_partition  8          routing    -153.9    -994 ps   -31.4  n/a       31,151        6,229
+slice-route-2           stc_slice      8          routing    +107.8    0         -53.3  0         14,141 (top)  74,027
+partition-route-3       stc_partition  8          routing    -72.7     -1.07 ns  -10.2  0         32,141        6,333
+slice-route-3           stc_slice      8          routing    -288.9    -12.0 ns  -9.5   0         see record    74,027
+partition-base-4        stc_partition  8          routing    -37.4     -4.29 ns  -10.3  0         32,085        6,388
+partition-route-4       stc_partition  8          routing    -38.1     -800 ps   -1.6   0         31,768        6,335
+slice-grt-4             stc_slice      8          grt        -168.8    -1.28 ns  +5.4   0         11,060 (top)  74,027
+======================  =============  =========  =========  ========  ========  =====  ========  ============  ==========
 
 Area is the placed standard-cell and macro area of a partition, and the die
 area of the top's L.
