@@ -791,6 +791,43 @@ The top's analysis must fail if any partition carries no load. Without a
 power entry for ``stc_partition``, the top computes its drop as though the
 partitions drew nothing and meets its 1.5% share only on paper.
 
+Partition grid
+~~~~~~~~~~~~~~
+
+The sign-off analysis runs at TT (0.7 V, where 0.5% is 3.5 mV) and counts
+each register file at its Liberty power on the workload plus the 2.0 mW that
+the limits add, about 8.2 mW, against the 2.0 mW above. The grid is designed
+for that figure, the more demanding one. It draws about 11.7 mA a register
+file, 0.62 mA on each of its 19 VSS rails and 0.65 mA on each of its 18 VDD
+rails. These rails are the macro's own M4 supply pins, 0.096 um wide, about
+5.1 ohm/um, and the current reaches the partition's M5 straps only where a
+strap crosses them, through a two-cut V4 array of about 5.9 ohm.
+
+The drop therefore depends on how many straps cross each rail, not on their
+width.
+
+=============================  ==========================  ==========================
+figure                         straps at 5.4 um            straps at 2.16 um
+=============================  ==========================  ==========================
+straps of each net crossing a  1 or 2                      4
+register file's rail
+rail model, worst rail         7.55 mV (VSS), 6.38 mV      2.31 mV (VSS), 2.41 mV
+                               (VDD)                       (VDD)
+sign-off                       1.079% (VSS),               0.432% (3.02 mV),
+                               ``signoff-second``          ``partition-route-4``
+M5 tracks taken, whole width   153 of 1,980                352 of 1,980
+=============================  ==========================  ==========================
+
+The rail model draws each rail's share at the macro's centre with every
+crossing strap as a source, and it reproduces the first sign-off figure
+exactly. At a 2.16 um pitch a register file could draw about 10.8 mW before
+its rails reach 0.5%, and the pitch keeps four crossings whatever the
+banks' offset against the straps, where 2.4 and 2.7 um could fall to three.
+The cells' own drop, on M1 and M2 rails joined to every strap, is estimated
+by hand at under 0.1 mV and does not set the pitch. The straps keep their
+0.12 um width, 0.072 um spacing and 0.3 um offset, and remain the
+partition's supply pins.
+
 Reset lengths
 -------------
 
