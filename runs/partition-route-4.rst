@@ -124,3 +124,29 @@ registers' leaves as the likely cause (above); this was not traced.
 
 .. image:: partition_routed_4.png
    :width: 480
+
+Own checks
+----------
+
+Run on this run's final database and netlist:
+
+=============================  ==============================================
+check                          result
+=============================  ==============================================
+scan shift simulation          8 of 8 chains pass (594 registers each), with
+                               the collision check on
+shift timing check             FAILED with 1 finding: hold -0.3 ps at FF on
+                               one scan input (``u_decoder.out_row[31]`` to
+                               ``row_write_data[15]``); SS passes, and no scan
+                               input is untimed at either corner
+write-mask structure           passed (16 mask drivers a bank, two enable
+                               registers a write path)
+final floorplan                passed (pin gaps of 23.99 um)
+SLVT share                     0.08% (27 of 31,768 cells)
+scan chains                    4,751 scan registers in 8 chains, passed
+four-state power-up            29 of 29 control signals known, on the slice's
+                               synthesized netlist
+=============================  ==============================================
+
+Flat timing was not run, because the top has not been routed on this
+partition.
