@@ -133,7 +133,7 @@ Run on this run's final database and netlist:
 =============================  ==============================================
 check                          result
 =============================  ==============================================
-scan shift simulation          8 of 8 chains pass (594 registers each), with
+scan shift simulation          8 of 8 chains pass (593 or 594 registers each), with
                                the collision check on
 shift timing check             FAILED with 1 finding: hold -0.3 ps at FF on
                                one scan input (``u_decoder.out_row[31]`` to
