@@ -172,6 +172,34 @@ module stc_decoder #(
       second_valid <= front_valid[1];
   end
 
+  // Copy second_valid for the magnitude selects, one register for each
+  // quarter and half. A single register drives 384 multiplexers there,
+  // and its buffer tree cost about 400 ps of the list stage's cycle.
+  logic [3:0] second_valid_col;
+  logic [3:0] second_valid_row;
+
+  for (genvar k = 0; k < 4; k++) begin : g_second_copy
+    (* keep *) logic col_q;
+    (* keep *) logic row_q;
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (!rst_n)
+        col_q <= 1'b0;
+      else
+        col_q <= front_valid[1];
+    end
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (!rst_n)
+        row_q <= 1'b0;
+      else
+        row_q <= front_valid[1];
+    end
+
+    assign second_valid_col[k] = col_q;
+    assign second_valid_row[k] = row_q;
+  end
+
   // Select the magnitudes of the codeword entering the list stage, whose quarter k
   // is at stage LIST_STAGE - k for A and one stage further for B
   logic [127:0][2:0] magnitude;
@@ -179,15 +207,27 @@ module stc_decoder #(
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       for (int n = 0; n < 16; n++) begin
-        if (second_valid) begin
+        if (second_valid_col[k])
           magnitude[16*k+n] = delay_col[LIST_STAGE+1-k][64+4*n +: 3];
-          magnitude[64+16*k+n] = delay_row[LIST_STAGE+1-k][64+4*n +: 3];
-        end else begin
+        else
           magnitude[16*k+n] = delay_col[LIST_STAGE-k][4*n +: 3];
+        if (second_valid_row[k])
+          magnitude[64+16*k+n] = delay_row[LIST_STAGE+1-k][64+4*n +: 3];
+        else
           magnitude[64+16*k+n] = delay_row[LIST_STAGE-k][4*n +: 3];
-        end
       end
     end
+  end
+
+  // Check that every copy follows second_valid once a reset has been seen
+  bit copies_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      copies_armed <= 1'b1;
+    else if (copies_armed)
+      assert (second_valid_col == {4{second_valid}} && second_valid_row == {4{second_valid}})
+        else $error("%m: a copy of second_valid differs from it");
   end
 
   logic                  list_valid;
