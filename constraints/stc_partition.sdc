@@ -45,6 +45,12 @@ if {$mode eq "shift"} {
 # Port drivers and loads
 set_load 8.0 [all_outputs]
 
+# Flow view only: repair splits nets above 40 loads. Nets of fanout 60
+# that met the slew limit at global route reached 375 ps once routed.
+if {$mode eq "flow"} {
+    set_max_fanout 40 [current_design]
+}
+
 # Leave the ports undriven while timing views are written, because
 # write_timing_model would add the driver's delay to every arc of the view
 if {![info exists ::writing_views] || !$::writing_views} {
@@ -83,9 +89,17 @@ set ring_outputs [get_ports {ring_prev_wb_* ring_next_rd_*}]
 set ring_input_delay 738.9
 set ring_output_delay 638.9
 set_input_delay {*}$outside -max $ring_input_delay $ring_inputs
-set_input_delay {*}$outside -min $min_input_delay $ring_inputs
 set_output_delay {*}$outside -max $ring_output_delay $ring_outputs
-set_output_delay {*}$outside -min 0.0 $ring_outputs
+
+# A ring output leaves its pin at least 55 ps after the mean clock at FF
+# (register, inverter and port buffer), and a ring input counts hold from
+# 45 ps, which leaves 10 ps for the skew between neighbours. From 30 ps
+# the boundary registers took two hold buffers each, which the wrap
+# link's setup cannot spare.
+set ring_min_output_delay -55.0
+set ring_min_input_delay 45.0
+set_input_delay {*}$outside -min $ring_min_input_delay $ring_inputs
+set_output_delay {*}$outside -min $ring_min_output_delay $ring_outputs
 
 # Scan chains, 4.0 ns each way in shift
 set scan_input_delay $input_delay

@@ -520,6 +520,13 @@ the skew between the sender's and the receiver's registers. Flat timing at FF
 checks the real paths against this. Outputs keep a minimum of 0 ps, and the
 scan enable 0 ps, because its tree is built in the top.
 
+The ring ports have a budget of their own, because the wrap link leaves no
+room for hold buffers ahead of a boundary register. A ring output must leave
+its pin at least 55 ps after the mean clock at FF (60 ps was measured at the
+global route of ``partition-route-4``), and a ring input counts hold from
+45 ps, which leaves 10 ps for the skew between neighbours. With 30 ps, the
+boundary registers of ``partition-route-4`` took two hold buffers each.
+
 Sizes and budgets
 -----------------
 

@@ -79,7 +79,10 @@ set sram_masters {fakeregfile_64x64}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_cluster_size 24
-set clock_cluster_diameter 40
+# Keep a leaf's registers within 20 um. At 40 um one leaf of the load
+# registers served x = 30 um and x = 66 um, and its buffer stood 32 um
+# from some of them (101 ps of clock slew at TT).
+set clock_cluster_diameter 20
 set clock_recentre_every_level 0
 set hold_margin 5.0
 set gate_balance_buffer BUFx2_ASAP7_75t_L
