@@ -86,9 +86,9 @@ Findings
        of an APB write and read, and ``+test=sweep_apb +seed=7`` asserts
        ``presetn`` in every ``pclk`` cycle. Both check that each access
        completes once with its specified outcome. The interface description
-       does not yet bound the wait states while ``rst_n`` is held low. The
-       testbench holds every access to 12 wait states, derived from the
-       handshake, and measured 4. Passed.
+       gives the wait states, which are the same while ``rst_n`` holds the
+       core in reset. The testbench holds every access to 12 wait states,
+       derived from the handshake, and measured 4. Passed.
    * - R5
      - ``rst_n`` asserts asynchronously while the registers reset
        synchronously. ``llr_ready`` is still 1 at the next edge, at which the

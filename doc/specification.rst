@@ -220,7 +220,8 @@ blocks of a stream. While it is pending:
   fresh ``B(0)``.
 
 A flush while the window holds no ``DATA`` slot restarts the sequencer at
-once.
+the end of the current phase, once the intake holds no complete or started
+block.
 
 Phase timing
 ~~~~~~~~~~~~
