@@ -7,6 +7,9 @@ if {[info exists ::env(BUILD_DIR)]} {
 }
 source flow/platform.tcl
 source flow/$level/settings.tcl
+if {[info exists ::env(FLOW_THREADS)]} {
+    set thread_count $::env(FLOW_THREADS)
+}
 set_thread_count $thread_count
 
 # Read both corners, LVT and SLVT, or one corner while views are written

@@ -131,8 +131,4 @@ set layer_adjustments {M2 0.2 M3 0.2 M4 0.2 M5 0.2 M6 0.1 M7 0.1}
 # Share of each layer taken out of the channels where the wrap repeaters
 # stand
 set wrap_zone_adjustments {M2 0.9 M3 0.9 M4 0.5 M5 0.5}
-# The detailed router stops after its third pass, as in the partition.
-# The first full run still had 5,200 violations at the start of its
-# second pass.
-set detail_route_end_iteration 2
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
