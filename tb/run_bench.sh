@@ -8,6 +8,7 @@ out=${BENCH_OUT:-$root/build/bench}
 rtl=${BENCH_RTL:-"rtl/stc_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/stc_pkg.sv$' | tr '\n' ' ')"}
 models="tb/models/fakeregfile_64x64.sv tb/models/fakeram7_128x64.sv"
 runs_root=${BENCH_ROOT:-$root}
+revision=${BENCH_REVISION:-base}
 mkdir -p "$out"
 
 # Build as the sign-off tool does
@@ -28,6 +29,10 @@ while read -r args; do
     name=$(echo "$args" | sed 's/^+//; s/ +/,/g')
     log="$out/run.$name.log"
     start=$(date +%s.%N)
+    # Take the ECO revision's expectations when asked
+    if [ "$revision" = eco ]; then
+        args="$args +revision=eco"
+    fi
     (cd "$runs_root" && "$out/obj/bench" +verilator+seed+1 $args +period_ns=0.8889) > "$log" 2>&1 || true
     seconds=$(awk -v a="$start" -v b="$(date +%s.%N)" 'BEGIN { printf "%.2f", b - a }')
     total=$(awk -v a="$total" -v b="$seconds" 'BEGIN { printf "%.2f", a + b }')

@@ -17,9 +17,11 @@ for size in $sizes; do
     obj="$out/obj_L$size"
     log="$out/run_L$size.log"
 
-    # Lint the design, then build the bench with the list size overridden
+    # Lint the design, then build the bench with the list size overridden.
+    # The assertion arming registers start from their initializers on
+    # purpose, so PROCASSINIT is not a fault here.
     echo "decoder: linting and building LIST_SIZE $size in $obj"
-    if ! verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module stc_decoder -GLIST_SIZE="$size" \
+    if ! verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-PROCASSINIT --top-module stc_decoder -GLIST_SIZE="$size" \
             $rtl > "$out/build_L$size.log" 2>&1 \
         || ! verilator --binary --timing --assert --timescale 1ns/1ps -Wno-lint -Wno-style -j 4 \
             --Mdir "$obj" --top-module stc_decoder_tb -GLIST_SIZE="$size" -o decoder_tb \
