@@ -49,12 +49,11 @@ if {$mode eq "shift"} {
 
 # Port drivers and loads
 set_load 8.0 [all_outputs]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
 
-# Leave the clock ports undriven while timing views are written, because
+# Leave the ports undriven while timing views are written, because
 # write_timing_model would add the driver's delay to every arc of the view
 if {![info exists ::writing_views] || !$::writing_views} {
-    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {clk pclk}]
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 }
 
 set core_outside [at_mean_arrival clk]
