@@ -510,6 +510,16 @@ if {[llength $block_clock_pins] > 0} {
         $iterm connect $trunk_net
         lappend feeds [buffer_loads $trunk_net [list $iterm] $clock_root_buffer clkbuf_partition_$index $x $y]
     }
+
+    # Legalize the trunk and the feeds before they are balanced. The clock
+    # pins lie on the blocks' south edges, where no row stands, and the
+    # legalization after the tree took each feed about 50 um into a channel
+    # after its delay had been matched.
+    if {[info exists legalize_displacement]} {
+        detailed_placement -max_displacement $legalize_displacement
+    } else {
+        detailed_placement
+    }
     set tree_loads $root_loads
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
@@ -545,6 +555,11 @@ if {[llength $block_clock_pins] > 0} {
             break
         }
         incr delay_buffers
+        if {[info exists legalize_displacement]} {
+            detailed_placement -max_displacement $legalize_displacement
+        } else {
+            detailed_placement
+        }
         estimate_parasitics -placement
     }
     puts "cts: $delay_buffers delay buffers balance the partitions against the top"

@@ -11,7 +11,11 @@ switch [lindex $argv 0] {
     gds {
         set files $cell_gds
         if {$level eq "stc_slice"} {
-            lappend files build/stc_partition/final.gds
+            set partition_gds build/stc_partition/final.gds
+            if {[info exists ::env(PARTITION_GDS)]} {
+                set partition_gds $::env(PARTITION_GDS)
+            }
+            lappend files $partition_gds
         }
         puts $files
     }

@@ -9,6 +9,13 @@ set repeater_reach 10.0
 set repeater_columns 3
 set repeater_clearance 1.08
 
+# Two nets share a row, so that the repeaters keep clear of the strip below
+# the partitions and of the north band. At one net a row the outermost nets
+# stood 9 to 15 um from them, and the global router took those stages there
+# on M2 and M3. Where a GCell row over a partition is full, the router
+# moves a stage to a free row beside it on M7.
+set repeater_nets_per_row 2
+
 # Find the partitions from west to east
 set partitions {}
 foreach inst [$block getInsts] {
@@ -125,12 +132,9 @@ puts [format "repeaters: %d hop wires cross the channels from %.3f to %.3f um" \
     [llength $hop_heights] [expr {double($hop_low) / $units}] [expr {double($hop_high) / $units}]]
 
 # Plan a spot for each net's repeaters. The nets below the middle of the
-# band take rows below it and the others rows above it, one net a row in
-# the order of their pins. The global router leaves only 3 of M6's 9
-# tracks a GCell free over a partition, one for every 0.19 um, so stages
-# at the pins' pitch of 0.192 um filled M6 and ran on M2 and M3 through
-# the north band. Neighbouring nets take turns over the columns to keep
-# their via stacks apart.
+# band take rows below it and the others rows above it, in the order of
+# their pins. Neighbouring nets take turns over the columns to keep their
+# via stacks apart, so two nets in one row stand in different columns.
 set clearance [expr {int($repeater_clearance * $units)}]
 set row_height [[[ord::get_db] findMaster $repeater_master] getHeight]
 set middle [expr {($hop_low + $hop_high) / 2}]
@@ -149,7 +153,7 @@ set top [expr {$hop_low - $clearance - $row_height / 2}]
 set count [llength $lower]
 for {set index 0} {$index < $count} {incr index} {
     set entry [lindex $lower $index]
-    set y [expr {$top - ($count - 1 - $index) * $row_height}]
+    set y [expr {$top - int(($count - 1 - $index) / $repeater_nets_per_row) * $row_height}]
     lappend planned [concat $entry $y [expr {$index % $repeater_columns}]]
     lappend jogs [expr {abs([lindex $entry 3] - $y)}]
 }
@@ -157,7 +161,7 @@ set bottom [expr {$hop_high + $clearance + $row_height / 2}]
 set count [llength $upper]
 for {set index 0} {$index < $count} {incr index} {
     set entry [lindex $upper $index]
-    set y [expr {$bottom + $index * $row_height}]
+    set y [expr {$bottom + int($index / $repeater_nets_per_row) * $row_height}]
     lappend planned [concat $entry $y [expr {$index % $repeater_columns}]]
     lappend jogs [expr {abs([lindex $entry 3] - $y)}]
 }

@@ -126,8 +126,10 @@ set global_route_hold_repair 1
 # Repair on the routed database is off, see flow/eco_timing.tcl
 set eco_repair 0
 set eco_hold_margin 3.0
-# M6 and M7 carry no cell pins, so they keep less in reserve
-set layer_adjustments {M2 0.2 M3 0.2 M4 0.2 M5 0.2 M6 0.1 M7 0.1}
+# M6 and M7 carry no cell pins, so they keep less in reserve. M6 keeps
+# none, because over a partition the global router already counts only 4 of
+# its 9 tracks a GCell, and a 10% reserve took the wrap stages down to 3.
+set layer_adjustments {M2 0.2 M3 0.2 M4 0.2 M5 0.2 M6 0.0 M7 0.1}
 # Share of each layer taken out of the channels where the wrap repeaters
 # stand
 set wrap_zone_adjustments {M2 0.9 M3 0.9 M4 0.5 M5 0.5}
