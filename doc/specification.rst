@@ -706,17 +706,21 @@ The neighbour hops cross every channel on M4 at the heights of the ring pins,
 from 44.0 to 93.8 um above the die's south edge. No repeater stands in that
 band, because a stage cannot drop its via stack through the hop wires. The
 nets whose pins lie in the lower half of the band take channel rows below it
-and the others rows above it, 1.08 um clear of the band, one net a row and in
+and the others rows above it, 1.08 um clear of the band, two nets a row and in
 the order of their pins. A net keeps its row in all three channels, so the two
 middle stages are straight, and the first and last stages each add a jog of
-26.0 to 36.0 um. Neighbouring nets take turns over three columns across the
-channel, so that their via stacks stand apart.
+18.5 to 26.0 um. Neighbouring nets take turns over three columns across the
+channel, so that the two nets of a row and their via stacks stand apart. The
+repeater rows then span 25.4 to 42.9 um and 94.8 to 112.3 um above the south
+edge. At one net a row they reached 8.9 and 130 um, 9 to 15 um from the strip
+below the partitions and from the band above them, which have free M2 and M3,
+and the global router took 735 of the 1,040 stages there.
 
-One net a row (0.27 um) rather than the pin pitch (0.192 um) is needed because
-the global router leaves only 3 of M6's 9 tracks per GCell (0.57 um) free over
-a partition, about one track every 0.19 um. This was measured on a global
-route of a single wrap net. At the pin pitch the wrap stages alone fill M6
-over the partitions.
+Over a partition the global router counts 4.0 of M6's 8.9 tracks a GCell
+(0.57 um), and 3.2 with the top's M6 straps (measured over P1 with probes of
+the region adjustment). M6 therefore keeps no reserve in the top's layer
+adjustments. With the 10% of the first runs it counted 2.4 tracks, and 253
+wrap stages ran over 1.2 times their pin-to-pin span.
 
 In the channel boxes where the repeaters stand, the global router keeps 10% of
 M2 and M3 and 50% of M4 and M5 (``wrap_zone_adjustments``), so that a stage
@@ -727,35 +731,28 @@ A box ends with the channel's rows. A box that reaches over a partition
 reduces edges whose capacity the partition's obstruction has already taken,
 and the capacity then wraps round to 65,535 tracks (GRT-0113).
 
-The figures below come from a global route of the top on the views of a
-partition built from the RTL before the ring input registers, whose ring
-outputs still take 423 ps from the clock pin at SS. The first column is the
-routed top before this placement, the second the global route with the
-repeaters in the channel rows at the pin pitch, and the third the global
-route with one net a row.
+The partitions' clock pins lie on their south edges, where no row stands. The
+top's tree legalizes the feed buffers of the partitions before it balances
+them, because legalization after balancing took each feed about 50 um into a
+channel and left P0's clock pin 45 ps after P3's.
 
-=========================================  ==============  ==============  ==============
-item                                       earlier top,    pin pitch,      one net a row,
-                                           routed          global route    global route
-=========================================  ==============  ==============  ==============
-wrap link setup slack at SS                -288.9 ps       -134.5 ps       -26.3 ps
-worst path, stages 1 to 4 (wire delay)     195 to 293 ps   113.9, 123.0,   137.0, 96.2,
-                                           a stage         121.7, 124.9    98.5, 54.0 ps
-                                                           ps
-worst path, P0 pin to P3 pin               not measured    704.2 ps        601.8 ps
-stage wire delay over all 1,040 stages     not measured    14.1 to 232.6   14.2 to 159.1
-                                                           ps, median      ps, median
-                                                           60.2 ps         54.2 ps
-global route overflow                      not measured    0               0
-stages with more than 20 um on M2 to M5    all             not counted     861 of 1,040
-=========================================  ==============  ==============  ==============
+The figures below are from global routes of the top on the views of
+``partition-route-4`` (150 to 180 ps of setup at the ring inputs), before and
+after these changes.
 
-The wrap link does not meet its budget yet. The worst path spends 601.8 ps
-between the partitions' pins against 488.9 ps, and its stages take 124 to
-176 ps with the repeater against the 55 to 62 ps of a stage on M6. Of the
-1,040 stages 861 still carry more than 20 um on M2 to M5 instead of running
-over the partitions on M6. The global router takes 408 of them through the
-north band, and the paths of the other 453 were not traced.
+=========================================  ==================  ==================
+item                                       one net a row,      two nets a row,
+                                           10% M6 reserve      no M6 reserve
+=========================================  ==================  ==================
+wrap link setup slack at SS                -168.8 ps           +198.4 ps
+P0 pin to P3 pin, min, median, max         229.6, 373.9,       201.0, 222.6,
+                                           701.1 ps            271.7 ps
+stages over 100 ps                         437 of 1,040        4 of 1,040
+wrap guides on M2 to M5, on M6 and M7      92.6 mm, 79.6 mm    17.0 mm, 113.7 mm
+partition clock pins, P0 to P3             282.3, 275.7,       246.3, 220.3,
+                                           287.3, 258.5 ps     230.6, 230.9 ps
+global route overflow                      0                   0
+=========================================  ==================  ==================
 
 Power
 -----
