@@ -13,14 +13,19 @@ DESIGN_JSON := $(if $(filter stc_slice,$(LEVEL)),design.json,designs/$(LEVEL).js
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 export RTL_FILES
 
+# The ECO revision switches the design file and build folders
+PARTITION_BUILD := build/stc_partition
+GDS_SOURCE = $(BUILD)
+include flow/eco/eco.mk
+
 OPENROAD := openroad -no_init -no_splash -exit
 PYTHON_EXE ?= python3
 SETTINGS := flow/platform.tcl flow/open.tcl flow/$(LEVEL)/settings.tcl
 SDC := $(wildcard constraints/$(LEVEL).sdc)
-PARTITION_VIEWS := build/stc_partition/views/stc_partition.lef \
-	build/stc_partition/views/stc_partition_slow.lib \
-	build/stc_partition/views/stc_partition_typical.lib \
-	build/stc_partition/views/stc_partition_fast.lib
+PARTITION_VIEWS := $(PARTITION_BUILD)/views/stc_partition.lef \
+	$(PARTITION_BUILD)/views/stc_partition_slow.lib \
+	$(PARTITION_BUILD)/views/stc_partition_typical.lib \
+	$(PARTITION_BUILD)/views/stc_partition_fast.lib
 LEVEL_VIEWS := $(if $(filter stc_slice,$(LEVEL)),$(PARTITION_VIEWS))
 
 .PHONY: synth floorplan pdn place cts grt route gds views ci ci-flow ci-model ci-early clean
@@ -62,6 +67,9 @@ $(BUILD)/cts.odb: $(BUILD)/placed.odb $(SDC) flow/cts.tcl
 $(BUILD)/grt.odb: $(BUILD)/cts.odb $(SDC) flow/global_route.tcl
 	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(BUILD)/logs/global_route.log
 
+# The ECO stage writes the ECO revision's final database itself
+ifneq ($(REVISION),eco)
+
 # Detailed routing and fill
 $(BUILD)/routed.odb: $(BUILD)/grt.odb $(SDC) flow/detail_route.tcl
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BUILD)/logs/detail_route.log
@@ -70,11 +78,13 @@ $(BUILD)/routed.odb: $(BUILD)/grt.odb $(SDC) flow/detail_route.tcl
 $(BUILD)/final.odb: $(BUILD)/routed.odb $(SDC) flow/eco_timing.tcl
 	$(OPENROAD) flow/eco_timing.tcl 2>&1 | tee $(BUILD)/logs/eco_timing.log
 
+endif
+
 # Stream-out with the cell, SRAM and partition layouts
 GDS_LEFS = $(shell LEVEL=$(LEVEL) tclsh flow/gds_inputs.tcl lefs)
-GDS_FILES = $(shell LEVEL=$(LEVEL) tclsh flow/gds_inputs.tcl gds)
-$(BUILD)/final.gds: $(BUILD)/final.odb flow/gds.py flow/gds_inputs.tcl $(if $(filter stc_slice,$(LEVEL)),build/stc_partition/final.gds)
-	GDS_TOP=$(LEVEL) GDS_DEF=$(BUILD)/final.def GDS_OUT=$@ GDS_TECH=$(shell LEVEL=$(LEVEL) tclsh flow/gds_inputs.tcl tech) \
+GDS_FILES = $(shell PARTITION_GDS=$(PARTITION_BUILD)/final.gds LEVEL=$(LEVEL) tclsh flow/gds_inputs.tcl gds)
+$(BUILD)/final.gds: $(GDS_SOURCE)/final.odb flow/gds.py flow/gds_inputs.tcl $(if $(filter stc_slice,$(LEVEL)),$(PARTITION_BUILD)/final.gds)
+	GDS_TOP=$(LEVEL) GDS_DEF=$(GDS_SOURCE)/final.def GDS_OUT=$@ GDS_TECH=$(shell LEVEL=$(LEVEL) tclsh flow/gds_inputs.tcl tech) \
 		GDS_LEFS="$(GDS_LEFS)" GDS_FILES="$(GDS_FILES)" GDS_ALLOW_EMPTY="fake.*" \
 		$(PYTHON_EXE) flow/gds.py 2>&1 | tee $(BUILD)/logs/gds.log
 
@@ -89,9 +99,9 @@ $(BUILD)/views/$(LEVEL).lef: $(BUILD)/final.odb $(SDC) flow/views.tcl
 # time, so that a changed partition reaches the top
 ifeq ($(LEVEL),stc_slice)
 $(PARTITION_VIEWS) &: FORCE
-	$(MAKE) views LEVEL=stc_partition
-build/stc_partition/final.gds: FORCE
-	$(MAKE) gds LEVEL=stc_partition
+	$(MAKE) views LEVEL=stc_partition REVISION=$(REVISION)
+$(PARTITION_BUILD)/final.gds: FORCE
+	$(MAKE) gds LEVEL=stc_partition REVISION=$(REVISION)
 endif
 .PHONY: FORCE
 FORCE:
@@ -129,9 +139,11 @@ clean:
 # Sign-off of both levels from a clean checkout to GDS, then the own
 # checks. Each part runs even when an earlier one fails, and make reports
 # every failure at the end.
-.PHONY: signoff signoff-stc_partition signoff-stc_slice signoff-checks check-xstate check-write-masks check-flat
+.PHONY: signoff signoff-stc_partition signoff-stc_slice signoff-eco-stc_partition signoff-eco-stc_slice \
+	signoff-checks signoff-eco-checks check-xstate check-write-masks check-flat
 signoff:
-	$(MAKE) -k signoff-stc_partition signoff-stc_slice signoff-checks
+	$(MAKE) -k signoff-stc_partition signoff-stc_slice signoff-eco-stc_partition signoff-eco-stc_slice \
+		signoff-checks signoff-eco-checks
 
 signoff-stc_partition:
 	$(MAKE) gds views LEVEL=stc_partition
@@ -140,6 +152,16 @@ signoff-stc_partition:
 signoff-stc_slice:
 	$(MAKE) gds LEVEL=stc_slice
 	signoff run signoff/stc_slice.toml
+
+# The ECO revision from the base revision's routed partition; its top is
+# the base top with the ECO partition's views and layout
+signoff-eco-stc_partition:
+	$(MAKE) gds views LEVEL=stc_partition REVISION=eco
+	signoff run signoff/stc_partition_eco.toml
+
+signoff-eco-stc_slice:
+	$(MAKE) synth gds LEVEL=stc_slice REVISION=eco
+	signoff run signoff/stc_slice_eco.toml
 
 # Own checks on the final databases and netlists: scan shift, shift
 # timing with scan_en free, four-state power-up, floorplan, SLVT share and
@@ -172,3 +194,15 @@ check-write-masks:
 
 check-flat:
 	flow/flat/run.sh 2>&1 | tee $(CHECK_LOGS)/flat.log
+
+# Hand-off views of both levels and revisions
+include flow/handoff.mk
+
+# Own checks on the ECO revision: scan shift through every chain, with
+# the new registers in them, at both levels
+signoff-eco-checks:
+	@mkdir -p $(CHECK_LOGS)
+	SCAN_OUT=build/scansim/eco tests/scan/run.sh stc_partition build/eco/stc_partition/final.v \
+		2>&1 | tee $(CHECK_LOGS)/scan_eco_stc_partition.log || status=1; \
+	SCAN_OUT=build/scansim/eco tests/scan/run.sh stc_slice build/stc_slice/final.v build/eco/stc_partition/final.v \
+		2>&1 | tee $(CHECK_LOGS)/scan_eco_stc_slice.log || status=1; exit $${status:-0}

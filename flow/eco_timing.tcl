@@ -136,6 +136,41 @@ if {$eco_repair} {
     check_placement
 }
 
+# Swap the LVT cells of the paths that miss setup, or come within a
+# margin of it, for their SLVT twins. The twins have the same outline and
+# pins, so the wires stay as they are. The resizer's own swap crashed on
+# the routed database (in the global router's callback on swapMaster).
+if {[info exists eco_vt_swap_margin]} {
+    set db [ord::get_db]
+    set swapped {}
+    for {set round 0} {$round < 4} {incr round} {
+        set paths [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+            -slack_max $eco_vt_swap_margin]
+        set before [dict size $swapped]
+        foreach path $paths {
+            foreach point [get_property $path points] {
+                set inst [sta::sta_to_db_inst [get_cells -of_objects [get_property $point pin]]]
+                set master [[$inst getMaster] getName]
+                set name [$inst getName]
+                if {[dict exists $swapped $name] || [string match SDF* $master] || [string match ICG* $master] ||
+                    [string match clk* $name] || ![regexp {^(.*)_ASAP7_75t_L$} $master -> base]} {
+                    continue
+                }
+                set twin [$db findMaster ${base}_ASAP7_75t_SL]
+                if {$twin ne "NULL"} {
+                    $inst swapMaster $twin
+                    dict set swapped $name $master
+                }
+            }
+        }
+        if {[dict size $swapped] == $before} {
+            break
+        }
+    }
+    puts [format "eco_timing: %d cells swapped to SLVT, setup WNS %.1f ps, hold WNS %.1f ps" \
+        [dict size $swapped] [sta::worst_slack -max] [sta::worst_slack -min]]
+}
+
 # Save before extraction, which drops the router's patches
 write_db $build/final.odb
 write_def $build/final.def

@@ -97,5 +97,7 @@ set global_route_hold_repair 1
 # were stopped, so the final database is the routed one.
 set eco_repair 0
 set eco_hold_margin 3.0
+# Paths within 5 ps of setup on the routed database take SLVT twins
+set eco_vt_swap_margin 5.0
 set layer_adjustments {M2 0.2 M3 0.2 M4 0.2 M5 0.2}
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

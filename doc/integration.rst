@@ -1,0 +1,344 @@
+Integration notes for the staircase decoder slice
+=================================================
+
+``stc_slice`` is the soft-decision inner decoder of a staircase code, and a
+1.6T coherent DSP holds 128 of them. It takes channel values from the
+demapper on ``llr_``, sends hard decisions to the outer decoder on ``hd_`` and
+is controlled over APB. Inside it, four instances of the hardened partition
+``stc_partition`` (P0 to P3) decode in a ring beside the top's own logic and
+six SRAMs. It is built in ASAP7 for 1.125 GHz (888.9 ps) at SS (0.63 V,
+100 C).
+
+The slice is an L within a bounding box of 421.632 x 247.32 um, with an area
+of 74,027 um\ :sup:`2` (``slice-route-3``). The notch in its north-east corner
+is left for the outer decoder's deinterleaver, which is not part of the
+slice. A partition is 97.2 x 133.38 um. You integrate the slice as one hard
+block. The partition's views are handed off as well, because the slice's
+netlist and parasitics stop at the partition instances.
+
+The block is not signed off. Section Sign-off status says what is open, and
+you should read it before you use any figure below.
+
+Hand-off views
+--------------
+
+Each level of each revision is handed off in its own folder,
+``build/handoff/REVISION/LEVEL/``, where ``REVISION`` is ``base`` or ``eco``
+and ``LEVEL`` is ``stc_partition`` or ``stc_slice``.
+
+=========================  ===================================  ==========================================
+file                       view                                 built from the level's final database by
+=========================  ===================================  ==========================================
+``LEVEL.gds``              layout                               copy of the stream-out
+``LEVEL.lef``              abstract                             copy of the partition's own view, or
+                                                                ``write_abstract_lef`` for the slice
+``LEVEL_slow.lib``,        timing model at SS, TT and FF        copies of the partition's own views, or
+``LEVEL_typical.lib``,                                          ``write_timing_model`` for the slice, one
+``LEVEL_fast.lib``                                              OpenROAD session a corner
+``LEVEL.v``                netlist without fill and tap cells   ``write_verilog``
+``LEVEL.spef``             parasitics                           copy of the final extraction
+``LEVEL_func.sdc``,        constraints of each sign-off mode    ``write_sdc`` with ``SIGNOFF_MODE`` set
+``LEVEL_shift.sdc``
+``MANIFEST``, ``README``   file list, sizes, SHA-256 and notes  generated last, once every view exists
+=========================  ===================================  ==========================================
+
+You build them from the repository's root::
+
+    make handoff                  # both revisions
+    make handoff REVISION=eco     # one revision
+    make handoff-base-stc_slice   # one revision and level
+
+The target reads finished databases and never runs the flow, so you first
+build the partition to GDS and views and the slice to GDS with the flow's
+own targets (``make gds views LEVEL=stc_partition``, ``make gds
+LEVEL=stc_slice``). By default it reads ``build/LEVEL/`` for the base
+revision and ``build/eco/LEVEL/`` for the ECO revision, and
+``HANDOFF_SOURCE_REVISION_LEVEL`` points it at another folder. ``HANDOFF_DIR`` moves the output, and ``HANDOFF_THREADS`` sets the
+OpenROAD thread count (4 unless ``FLOW_THREADS`` is set). From the source
+folder the target needs ``final.odb``, ``final.gds``, ``final.spef`` and, for
+the partition, ``views/``. A missing file stops it with make's message
+``No rule to make target``, which names the file. A folder without
+``MANIFEST`` is incomplete.
+
+The slice's views are written on the partition views of the same revision's
+hand-off folder, so the partition is always handed off first.
+
+Parasitics and corners
+~~~~~~~~~~~~~~~~~~~~~~
+
+The ASAP7 platform has one RC extraction rule set, so each level has one
+SPEF, and it serves the slow, typical and fast corners alike. Each timing
+model applies the cell libraries of its own corner to the same parasitics.
+The manifest step checks that the rule set holds exactly one extraction
+model and stops otherwise.
+
+The slice's SPEF holds the top's nets only. For flat timing you read the
+partition's SPEF once for each of ``u_partition_0`` to ``u_partition_3``.
+
+Timing models
+~~~~~~~~~~~~~
+
+The timing models are written on the extracted wires with the level's
+constraints in the flow's own mode, in which ``scan_en`` is free. Port
+delays count from the mean clock arrival at the level's registers, and the
+source latency is 0. The partition's inputs and the slice's clock inputs
+are left undriven, because a driver would add its delay to every arc of the
+model.
+
+Both SRAMs (fakeregfile_64x64 in the partition and fakeram7_128x64 in the
+top) have a typical Liberty only. The constraints derate their arcs by 10%
+each way, and every corner reads the same typical model. Each timing model
+is therefore an estimate on every path through an SRAM, and the manifest
+marks it so. The GDS holds no layout for these SRAM cells.
+
+Constraints
+~~~~~~~~~~~
+
+The hand-off constraints are resolved against the final database. Each
+input and output delay carries a ``-reference_pin`` on the clock pin of the
+register nearest the mean clock arrival, so you must read an SDC with the
+netlist of the same folder. Clocks are propagated, each input is driven by
+a BUFx4_ASAP7_75t_L and each output carries 8 fF.
+
+Pins and edges
+--------------
+
+Pins on the west and east edges are on M4, and pins on the south and north
+edges on M5.
+
+==============================================================  ============================
+ports                                                           edge of the slice
+==============================================================  ============================
+``llr_``                                                        west
+``hd_``                                                         inner edges of the notch,
+                                                                near the inner corner
+``apb_``, ``clk``, ``rst_n``, ``pclk``, ``presetn``, ``scan_``  south
+==============================================================  ============================
+
+The ports, handshakes and registers are given in the interface description.
+Partition pins matter only inside the slice.
+
+==========  =====================================  =====================================
+edge        partition ports                        note
+==========  =====================================  =====================================
+west        ``ring_prev_``                         M4, 260 pins
+east        ``ring_next_``                         M4, 260 pins, at the heights of the
+                                                   west pins
+north       ``load_``, ``drain_``, ``ctrl_``,      221 pins
+            ``stat_``
+south       ``clk``, ``rst_n``, ``scan_``
+==========  =====================================  =====================================
+
+Clocks
+------
+
+=========  ==========  ==========  ===========  ===========  ======================================
+clock      func        shift       setup        hold         domain
+                                   uncertainty  uncertainty
+=========  ==========  ==========  ===========  ===========  ======================================
+``clk``    888.9 ps    10 ns       25 ps        10 ps        datapath, SRAMs, buffers, counters,
+                                                             partitions
+``pclk``   10 ns       10 ns       25 ps        10 ps        APB registers only, asynchronous to
+                                                             ``clk``
+=========  ==========  ==========  ===========  ===========  ======================================
+
+Timing applies derates of 0.95 (early) and 1.05 (late). The slice builds its
+own clock tree from each clock pin. After the clock tree of ``slice-grt-4``,
+the top's registers were reached 477.1 to 588.0 ps after the ``clk`` pin,
+and after the clock tree of ``partition-route-4`` a partition's registers
+were reached 286.6 to 348.7 ps after its own ``clk`` pin. The port
+registers of each level must stay within 44.4 ps of that level's mean clock
+arrival.
+
+Between ``clk`` and ``pclk`` the APB request and acknowledge cross through
+two-register synchronizers, and their data is held stable while the
+handshake is pending. Each path of the crossing is bounded to 888.9 ps with
+the clock latency ignored, and has no hold check.
+
+Resets
+------
+
+Both resets are active low and may be asserted at any time and in any
+order. Each is synchronized in its own domain, for assertion and release,
+by two registers. The path from each reset pin to its first synchronizer
+register is bounded to 888.9 ps with the clock latency ignored, and has no
+hold check.
+
+=============  ==============  =============================================================
+reset          minimum low     what it clears
+=============  ==============  =============================================================
+``rst_n``      5 ``clk``       everything on ``clk``, the partitions included.
+                               ``llr_ready`` and ``hd_valid`` are 0 from the second ``clk``
+                               edge after it falls.
+``presetn``    4 ``pclk``      the APB registers and the core side of the handshake.
+                               ``apb_pready`` is 0 from the second ``pclk`` edge after it
+                               falls.
+=============  ==============  =============================================================
+
+Both clocks must run while a reset is asserted. When both resets are
+asserted together, each must meet its own length. The SRAM contents are not
+cleared. The derivation of the lengths is in the specification (section
+Reset lengths).
+
+Port timing
+-----------
+
+Every budget counts from the mean clock arrival at the slice's registers.
+The delay is the share of the cycle that the outside takes, and the slice
+keeps the rest. Minimum delays are 0. In shift both clocks run at 10 ns.
+
+==========================================  =====  ==============  ===========  ===============
+ports                                       clock  outside, func   slice keeps  outside, shift
+==========================================  =====  ==============  ===========  ===============
+``llr_valid``, ``llr_data``, ``llr_last``,  clk    400 ps          488.9 ps     400 ps
+``llr_ready``
+``hd_ready``, ``hd_valid``, ``hd_data``,    clk    310 ps          578.9 ps     310 ps
+``hd_last``
+``apb_`` ports                              pclk   4.0 ns          6.0 ns       4.0 ns
+``scan_in[0:7]``, ``scan_out[0:7]``,        clk    400 ps          488.9 ps     4.0 ns
+``scan_en``
+``scan_in[8]``, ``scan_out[8]``             pclk   4.0 ns          6.0 ns       4.0 ns
+==========================================  =====  ==============  ===========  ===============
+
+The ``llr_`` budget is for the demapper across a channel and the ``hd_``
+budget for the adjacent outer decoder.
+
+Inside the slice each partition port is registered at the boundary, and the
+budgets of the partition's ports split the 888.9 ps cycle as below.
+
+=====================================  ======  ========  ========  ============
+ports                                  sender  wires     receiver  minimum
+                                                                   input delay
+=====================================  ======  ========  ========  ============
+``ring_``, both directions             250 ps  488.9 ps  150 ps    45 ps
+``ctrl_``, ``load_``, ``rst_n``        350 ps  200 ps    338.9 ps  30 ps
+``drain_``, ``stat_``                  350 ps  200 ps    338.9 ps
+=====================================  ======  ========  ========  ============
+
+A ring output must leave its pin at least 55 ps after the mean clock at FF,
+and every output's minimum delay is otherwise 0. The wrap link from P3 to P0
+runs about 420 um along the long arm in its 488.9 ps. These figures are derived in the specification (section Port
+timing).
+
+Power
+-----
+
+The supply nets are ``VDD`` and ``VSS``. The slice's supply pins are its M7
+straps. A macro grid joins its M6 straps to each partition's M5 straps,
+which are the partition's supply pins.
+
+The static drop limit of 2% per rail is split between the levels, and it
+counts from the slice's M7 pins. The drop of your own grid ahead of those
+pins comes on top of it.
+
+=================================================================  =====  =========
+share                                                              limit  at 0.63 V
+=================================================================  =====  =========
+partition, from its M5 supply pins to any cell or SRAM             0.5%   3.15 mV
+top, from its M7 supply pins to the partitions and its own cells   1.5%   9.45 mV
+sum, per rail                                                      2%     12.6 mV
+=================================================================  =====  =========
+
+The drop analysis runs at TT (0.7 V).
+
+=====================================  =====================  =======================
+figure                                 measured               run
+=====================================  =====================  =======================
+partition drop, worst rail             0.432% (3.02 mV),      ``partition-route-4``
+                                       an estimate
+top drop                               not computed           ``signoff-second``
+partition power at TT on the workload  75.4 mW                ``partition-route-4``
+slice power                            339.1 mW               ``signoff-second``
+=====================================  =====================  =======================
+
+Scan and test modes
+-------------------
+
+Sign-off times two modes, and each has its own SDC in the hand-off.
+
+======  ==========  ==========  ===========  ====================================
+mode    ``clk``     ``pclk``    ``scan_en``  use
+======  ==========  ==========  ===========  ====================================
+func    888.9 ps    10 ns       0            functional operation
+shift   10 ns       10 ns       1            scan shift, 4.0 ns each way at the
+                                             scan ports
+======  ==========  ==========  ===========  ====================================
+
+``scan_en`` must be 0 in functional operation. While it is 1, every clock
+gate is open, every register takes its scan input, and the partitions'
+register files do not read. The registers and SRAMs then hold shift data, so
+you must apply both resets before the next stream. The chains exist only in
+the netlist, because the RTL ties ``scan_out`` to 0.
+
+=======  ========  ============================================  ==================
+chain    clock     registers                                     length
+=======  ========  ============================================  ==================
+0 to 7   ``clk``   chain ``i`` of P0 to P3 in that order, and    2,566 to 2,571
+                   330 or 331 of the top's ``clk`` registers
+8        ``pclk``  the ``pclk`` registers                        53
+=======  ========  ============================================  ==================
+
+The lengths come from ``scan_shift``, on the netlists of ``partition-route``
+and ``slice-route``. A partition chain of ``partition-route-4`` holds 593 or
+594 registers, and no slice has been built on that partition.
+
+Note that with ``scan_en`` held at 1, OpenSTA passes no clock edge through
+a clock gate, so the shift SDC leaves every register behind a gate untimed.
+The project's shift timing check covers those paths on each final database
+(specification, section Shift timing check).
+
+Revisions
+---------
+
+The ECO revision skips the writeback of a codeword whose hard decisions as
+read have syndrome 0, even parity and a smallest magnitude of 5 or more.
+It changes the inputs of the partition's write-enable registers and
+nothing else. The ports, the register map, the reset values and the timing
+are the same as in the base revision, and no register tells the
+two apart.
+
+You select a revision with ``REVISION`` (``base`` or ``eco``) and take the
+views from ``build/handoff/base/`` or ``build/handoff/eco/``. Both levels of
+a folder belong together, because the slice's timing models are written on
+the partition's models of the same revision. No ECO database has been
+built, so ``make handoff REVISION=eco`` stops at its first missing input.
+
+Sign-off status
+---------------
+
+Neither level is signed off. Only ``SIGNOFF PASS`` from the project's
+``signoff`` command signs off a level. The partition's last run
+(``partition-route-4``) ended with ``SIGNOFF FAIL``, although its routing,
+DRC, LVS and IR drop pass. The slice's last complete run (``signoff-second``)
+was made on the previous partition, and the slice has not been routed on
+``partition-route-4``. The sign-off's pending list and the project's own
+checks give the following misses.
+
+==========================  ====================================================  ======================
+item                        finding                                               run
+==========================  ====================================================  ======================
+partition setup             -38.1 ps at SS (77 endpoints, TNS 0.80 ns), in the    ``partition-route-4``
+                            list stage and on the ring inputs
+partition hold              -0.1 ps at FF (one endpoint)                          ``partition-route-4``
+partition slew              375.2 ps on 68 pins at SS (limit 320 ps)              ``partition-route-4``
+partition clock slew        101.0 ps at TT (limit 60 ps) at six load registers    ``partition-route-4``
+partition shift timing      hold -0.3 ps at FF on one scan input                  ``partition-route-4``
+slice routing               288 router violations after three passes              ``signoff-second``
+slice DRC and LVS           181 deck violations and 13 shorts                     ``signoff-second``
+slice grid and IR drop      780 wrap-link repeaters without a supply              ``signoff-second``
+                            connection, so no drop was computed
+slice port skew             51.9 ps at SS (limit 44.4 ps)                         ``signoff-second``
+slice setup                 -288.9 ps at SS on the wrap link (88 endpoints)       ``signoff-second``
+slice setup, new partition  -177.9 ps at global route on the wrap link            ``slice-grt-4``
+slice hold                  -7.8 ps at FF between corrected-bit counters          ``signoff-second``
+slice slew                  624.1 ps on 228 pins at SS, at the wrap repeaters     ``signoff-second``
+slice levels                the partition inside failed its own sign-off          ``signoff-second``
+flat timing                 setup -347.5 ps at SS on the wrap link, and at FF     ``flat_timing``
+                            setup -34.4 ps and hold -7.8 ps
+==========================  ====================================================  ======================
+
+The flow now connects the wrap repeaters' supply, but the slice has not been
+built with that change. The shift timing check has not run on the slice,
+which has no routed database on the current partition. The SRAM timing stays
+an estimate until slow and fast models exist, and the ECO revision has not
+been built.

@@ -1,0 +1,108 @@
+# Staircase decoder partition, ECO revision with skipped writeback
+
+include = "signoff/stc_partition.limits.toml"
+design = "$eco_design"
+
+# A run on another build of the ECO sets these with -D
+[vars]
+eco_design = "designs/stc_partition_eco.json"
+eco_build = "build/eco/stc_partition"
+base_build = "build/stc_partition"
+
+# Proofs of survivors ran past their time-out on a loaded machine, which
+# left equivalent mutants counted as survivors
+patience = 3
+
+# The ECO netlist is the revision's own synthesis, which the layout must
+# match after the patch
+[files]
+synth = "$eco_build/synth.v"
+odb = "$eco_build/final.odb"
+gds = "$eco_build/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/stc_partition.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/stc_partition.sdc"]
+
+# Port budgets: every port is registered at the boundary. A path from
+# the top gives 350 ps to the sender, 200 ps to the wires and 338.9 ps to
+# the receiver. Every input is launched by a register whose
+# clock-to-output at FF is at least 50 ps, and hold counts from 30 ps;
+# the ring inputs count it from 45 ps, because each neighbour's ring
+# outputs are held to leave at least 55 ps after the mean clock.
+[[timing.port]]
+name = "*"
+input_ns = [0.045, 0.550]
+output_ns = [0.0, 0.5389]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 8
+
+# The ring ports keep 250 ps in the sender and 150 ps in the receiver, so
+# that the wrap link across the long arm has 488.9 ps
+[[timing.port]]
+name = "ring_*"
+input_ns = [0.045, 0.7389]
+output_ns = [-0.055, 0.6389]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 8
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.030, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 8
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+# Used only by the slice around the partition in the bench
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the functional flops after synthesis and the chains are stitched after global placement"
+
+# The column half's valid from the previous partition is compared with
+# this partition's own schedule by an RTL assertion only, because both
+# partitions follow the same phase command
+[[allow]]
+what = "unread_input"
+names = ["ring_prev_rd_valid"]
+reason = "read only by the RTL assertion that checks the ring schedule; the receiving partition follows its own sequencer"
+
+# The slice's ports do not show a partition's ring_next_rd_valid, which
+# feeds only the next partition's unread ring_prev_rd_valid. This bench
+# loops one partition's ring back onto itself and checks the ring, drain
+# and report ports directly.
+[[extra_bench]]
+top = "stc_partition_port_tb"
+files = ["build/eco/tests/unit/stc_partition_port_tb.sv"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3", "+seed=4"]
+
+# The ECO starts from the routed base partition, whose outline, pins and
+# clock tree the requirements freeze
+[frozen]
+start = "$base_build/final.odb"
+keep = ["outline", "pins", "ports", "clock_tree"]
+except = ["u_decoder.skip_writeback_*"]
+reason = "the four skip flags are new flops, which join existing clock leaves as sinks without a new tree cell"
+
+# The requirements allow 200 cells added or moved in a partition
+[[goal]]
+figure = "cells_added"
+max = 200
+
+[[goal]]
+figure = "cells_moved"
+max = 200

@@ -1,0 +1,96 @@
+# Staircase decoder slice, ECO revision with skipped writeback
+
+include = "signoff/stc_slice.limits.toml"
+design = "design_eco.json"
+
+# Proofs of survivors ran past their time-out on a loaded machine, which
+# left equivalent mutants counted as survivors
+patience = 3
+
+# The top is frozen: its database is the base revision's, and only the
+# partition's views and layout change. The stream-out merges the ECO
+# partition's GDS.
+[files]
+synth = "build/eco/stc_slice/synth.v"
+odb = "build/stc_slice/final.odb"
+gds = "build/eco/stc_slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/stc_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/stc_slice.sdc"]
+
+# Scan ports in functional mode, at the channel budget of the core chains
+# (chain 8 on pclk has 4.0 ns, which meets it)
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 8
+
+# Clocks, resets and scan enable in every mode, and the functional ports
+# in shift, whose budgets do not matter there
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.310]
+output_ns = [0.0, 0.310]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 8
+
+# The hardened partition, timed by the views of its own routed database
+[[macro]]
+name = "stc_partition"
+lef = "build/eco/stc_partition/views/stc_partition.lef"
+gds = "build/eco/stc_partition/final.gds"
+lib = { slow = "build/eco/stc_partition/views/stc_partition_slow.lib", typical = "build/eco/stc_partition/views/stc_partition_typical.lib", fast = "build/eco/stc_partition/views/stc_partition_fast.lib" }
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+# Resets, each synchronized in its own domain
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "outside pins, each taken by a two-register reset synchronizer"
+
+# APB request and acknowledge, and the fields that they qualify
+[[crossing]]
+scheme = "synchroniser"
+from = ["request", "acknowledge"]
+reason = "toggle handshake between pclk and clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["request_write", "request_address", "request_data", "response_data", "response_error"]
+reason = "held stable while the handshake is pending and taken only on a synchronized toggle"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the functional flops after synthesis and the chains are stitched after global placement"
+
+# Registers are word-aligned and take only bits 1 and 0 of the write
+# data, so the byte offset and the upper write data are not read
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]",
+    "apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the registers are word-aligned and use only bits 1 and 0 of the write data"
+
+# The requirements freeze the top in the ECO: its cells, places, wires,
+# pins and clock tree stay those of the routed base revision
+[frozen]
+start = "build/stc_slice/final.odb"
+keep = ["netlist", "placement", "clock_tree", "pins", "pin_order", "outline"]
