@@ -1,17 +1,17 @@
 name,figure,value
 stc_partition,bench_cycles_per_block,296
-stc_partition,cell_area_um2,4409.23
+stc_partition,cell_area_um2,4400.8
 stc_partition,core_area_um2,12471.1
 stc_partition,die_area_um2,12964.5
 stc_partition,excepted_endpoints,0
 stc_partition,exceptions,2
-stc_partition,hold_slack_ns,-0.000139
+stc_partition,hold_slack_ns,0.001327
 stc_partition,period_ns,0.8889
-stc_partition,power_mw,75.4178
-stc_partition,setup_slack_ns,-0.038093
-stc_partition,synth_cells,28488
-stc_partition,timed_endpoints,21990
-stc_partition,wire_length_um,302747
+stc_partition,power_mw,75.4634
+stc_partition,setup_slack_ns,0.00125
+stc_partition,synth_cells,28419
+stc_partition,timed_endpoints,22018
+stc_partition,wire_length_um,297027
 stc_slice,bench_cycles_per_block,296
 stc_slice,cell_area_um2,2035.62
 stc_slice,core_area_um2,102838
