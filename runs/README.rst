@@ -33,6 +33,8 @@ slice-route-3           stc_slice      8          routing    -288.9    -12.0 ns 
 partition-base-4        stc_partition  8          routing    -37.4     -4.29 ns  -10.3  0         32,085        6,388
 partition-route-4       stc_partition  8          routing    -38.1     -800 ps   -1.6   0         31,768        6,335
 slice-grt-4             stc_slice      8          grt        -168.8    -1.28 ns  +5.4   0         11,060 (top)  74,027
+partition-route-5       stc_partition  8          routing    +1.2      0         -0.0   0         31,426        6,273
+slice-route-5           stc_slice      8          routing    +16.2     0         -16.2  0         13,296 (top)  74,027
 ======================  =============  =========  =========  ========  ========  =====  ========  ============  ==========
 
 Area is the placed standard-cell and macro area of a partition, and the die
@@ -69,3 +71,10 @@ Records
   and detailed routing to convergence (no violations).
 * ``slice-grt-4.rst``: the top through global routing on the views of
   ``partition-route-4``, the wrap link at -177.9 ps.
+* ``partition-route-5.rst``: copies of the list stage's valid, the ring
+  hold budget, a fanout cap, tighter clock leaves and an SLVT swap on the
+  routed database: ``SIGNOFF PASS`` at ``stc_partition``.
+* ``slice-route-5.rst``: the top with the wrap link on M6 and M7, routed
+  to convergence on the views of ``partition-route-5``: setup met, hold,
+  slew and IR drop open.
+* ``partition-eco-5.rst``: the ECO revision on the routed base partition.

@@ -13,16 +13,16 @@ stc_partition,synth_cells,28419
 stc_partition,timed_endpoints,22018
 stc_partition,wire_length_um,297027
 stc_slice,bench_cycles_per_block,296
-stc_slice,cell_area_um2,2035.62
+stc_slice,cell_area_um2,1965.54
 stc_slice,core_area_um2,102838
 stc_slice,die_area_um2,104278
 stc_slice,excepted_endpoints,204
 stc_slice,exceptions,8
-stc_slice,hold_slack_ns,-0.007754
+stc_slice,hold_slack_ns,-0.016455
 stc_slice,max_delays_ns,0.8889
 stc_slice,period_ns,0.8889
-stc_slice,power_mw,339.081
-stc_slice,setup_slack_ns,-0.288908
+stc_slice,power_mw,341.037
+stc_slice,setup_slack_ns,0.016653
 stc_slice,synth_cells,9823
 stc_slice,timed_endpoints,15222
-stc_slice,wire_length_um,380760
+stc_slice,wire_length_um,338691
