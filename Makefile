@@ -22,11 +22,11 @@ OPENROAD := openroad -no_init -no_splash -exit
 PYTHON_EXE ?= python3
 SETTINGS := flow/platform.tcl flow/open.tcl flow/$(LEVEL)/settings.tcl
 SDC := $(wildcard constraints/$(LEVEL).sdc)
-PARTITION_VIEWS := $(PARTITION_BUILD)/views/stc_partition.lef \
+PARTITION_VIEW_FILES := $(PARTITION_BUILD)/views/stc_partition.lef \
 	$(PARTITION_BUILD)/views/stc_partition_slow.lib \
 	$(PARTITION_BUILD)/views/stc_partition_typical.lib \
 	$(PARTITION_BUILD)/views/stc_partition_fast.lib
-LEVEL_VIEWS := $(if $(filter stc_slice,$(LEVEL)),$(PARTITION_VIEWS))
+LEVEL_VIEWS := $(if $(filter stc_slice,$(LEVEL)),$(PARTITION_VIEW_FILES))
 
 .PHONY: synth floorplan pdn place cts grt route gds views ci ci-flow ci-model ci-early clean
 
@@ -98,7 +98,7 @@ $(BUILD)/views/$(LEVEL).lef: $(BUILD)/final.odb $(SDC) flow/views.tcl
 # The slice asks the partition's own make for its views and GDS every
 # time, so that a changed partition reaches the top
 ifeq ($(LEVEL),stc_slice)
-$(PARTITION_VIEWS) &: FORCE
+$(PARTITION_VIEW_FILES) &: FORCE
 	$(MAKE) views LEVEL=stc_partition REVISION=$(REVISION)
 $(PARTITION_BUILD)/final.gds: FORCE
 	$(MAKE) gds LEVEL=stc_partition REVISION=$(REVISION)

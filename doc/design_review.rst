@@ -133,9 +133,11 @@ Findings
      - The R7 structure check on the synthesized and the placed partition
        (16 distinct drivers of each macro's write mask, two enable registers
        per write path), run on the placed partition in continuous
-       integration: passed, and on the routed partition: passed. The same
-       check on the synthesized netlist and the ECO run's count of added
-       and moved instances per partition, against 200: planned.
+       integration: passed, and on the routed partition: passed. The ECO
+       stage on the routed partition of ``partition-route-5`` changed only
+       the four enable registers' inputs and added 44 instances, removed 2
+       and moved none, against 200 (``partition-eco-5``). The same check
+       on the synthesized netlist: planned.
    * - R8
      - In shift, the SRAM enables and addresses carry shift data, so a macro
        reads and writes one address in the same cycle about once in 256

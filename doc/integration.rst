@@ -143,10 +143,10 @@ clock      func        shift       setup        hold         domain
 =========  ==========  ==========  ===========  ===========  ======================================
 
 Timing applies derates of 0.95 (early) and 1.05 (late). The slice builds its
-own clock tree from each clock pin. After the clock tree of ``slice-grt-4``,
-the top's registers were reached 477.1 to 588.0 ps after the ``clk`` pin,
-and after the clock tree of ``partition-route-4`` a partition's registers
-were reached 286.6 to 348.7 ps after its own ``clk`` pin. The port
+own clock tree from each clock pin. After the clock tree of ``slice-route-5``,
+the top's registers were reached 454.0 to 538.7 ps after the ``clk`` pin,
+and after the clock tree of ``partition-route-5`` a partition's registers
+were reached 265.2 to 328.9 ps after its own ``clk`` pin. The port
 registers of each level must stay within 44.4 ps of that level's mean clock
 arrival.
 
@@ -244,11 +244,12 @@ The drop analysis runs at TT (0.7 V).
 =====================================  =====================  =======================
 figure                                 measured               run
 =====================================  =====================  =======================
-partition drop, worst rail             0.432% (3.02 mV),      ``partition-route-4``
+partition drop, worst rail             0.431% (3.02 mV),      ``partition-route-5``
                                        an estimate
-top drop                               not computed           ``signoff-second``
-partition power at TT on the workload  75.4 mW                ``partition-route-4``
-slice power                            339.1 mW               ``signoff-second``
+top drop, partitions included          3.33% (VSS), 3.21%     ``slice-route-5``
+                                       (VDD), an estimate
+partition power at TT on the workload  75.5 mW                ``partition-route-5``
+slice power                            341.0 mW               ``slice-route-5``
 =====================================  =====================  =======================
 
 Scan and test modes
@@ -279,8 +280,8 @@ chain    clock     registers                                     length
 =======  ========  ============================================  ==================
 
 The lengths come from ``scan_shift``, on the netlists of ``partition-route``
-and ``slice-route``. A partition chain of ``partition-route-4`` holds 593 or
-594 registers, and no slice has been built on that partition.
+and ``slice-route``. A partition chain of ``partition-route-5`` holds 594 or
+595 registers, and a slice chain of ``slice-route-5`` up to 2,711.
 
 Note that with ``scan_en`` held at 1, OpenSTA passes no clock edge through
 a clock gate, so the shift SDC leaves every register behind a gate untimed.
@@ -300,45 +301,30 @@ two apart.
 You select a revision with ``REVISION`` (``base`` or ``eco``) and take the
 views from ``build/handoff/base/`` or ``build/handoff/eco/``. Both levels of
 a folder belong together, because the slice's timing models are written on
-the partition's models of the same revision. No ECO database has been
-built, so ``make handoff REVISION=eco`` stops at its first missing input.
+the partition's models of the same revision. The ECO revision's partition is
+built by the ECO stage from the base revision's routed partition
+(``make eco REVISION=eco``), and its slice is the base top with the ECO
+partition's views and GDS (``partition-eco-5``).
 
 Sign-off status
 ---------------
 
-Neither level is signed off. Only ``SIGNOFF PASS`` from the project's
-``signoff`` command signs off a level. The partition's last run
-(``partition-route-4``) ended with ``SIGNOFF FAIL``, although its routing,
-DRC, LVS and IR drop pass. The slice's last complete run (``signoff-second``)
-was made on the previous partition, and the slice has not been routed on
-``partition-route-4``. The sign-off's pending list and the project's own
-checks give the following misses.
+The base revision's partition is signed off: ``signoff run`` on
+``partition-route-5`` ends with ``SIGNOFF PASS``, and the project's own checks
+on it pass. The slice is not signed off. Only ``SIGNOFF PASS`` from the
+project's ``signoff`` command signs off a level. The slice's run on
+``slice-route-5`` passes routing, DRC, LVS, the supply connection, clocks and
+setup, and leaves these misses, which ``signoff/pending`` lists.
 
 ==========================  ====================================================  ======================
 item                        finding                                               run
 ==========================  ====================================================  ======================
-partition setup             -38.1 ps at SS (77 endpoints, TNS 0.80 ns), in the    ``partition-route-4``
-                            list stage and on the ring inputs
-partition hold              -0.1 ps at FF (one endpoint)                          ``partition-route-4``
-partition slew              375.2 ps on 68 pins at SS (limit 320 ps)              ``partition-route-4``
-partition clock slew        101.0 ps at TT (limit 60 ps) at six load registers    ``partition-route-4``
-partition shift timing      hold -0.3 ps at FF on one scan input                  ``partition-route-4``
-slice routing               288 router violations after three passes              ``signoff-second``
-slice DRC and LVS           181 deck violations and 13 shorts                     ``signoff-second``
-slice grid and IR drop      780 wrap-link repeaters without a supply              ``signoff-second``
-                            connection, so no drop was computed
-slice port skew             51.9 ps at SS (limit 44.4 ps)                         ``signoff-second``
-slice setup                 -288.9 ps at SS on the wrap link (88 endpoints)       ``signoff-second``
-slice setup, new partition  -177.9 ps at global route on the wrap link            ``slice-grt-4``
-slice hold                  -7.8 ps at FF between corrected-bit counters          ``signoff-second``
-slice slew                  624.1 ps on 228 pins at SS, at the wrap repeaters     ``signoff-second``
-slice levels                the partition inside failed its own sign-off          ``signoff-second``
-flat timing                 setup -347.5 ps at SS on the wrap link, and at FF     ``flat_timing``
-                            setup -34.4 ps and hold -7.8 ps
+slice hold                  -16.5 ps at SS, -11.7 ps at FF (17 endpoints), from   ``slice-route-5``
+                            ``scan_in`` into ``u_partition_0``'s scan inputs
+slice slew                  436.1 ps on 23 pins at SS (limit 320 ps)              ``slice-route-5``
+slice IR drop               3.33% on VSS and 3.21% on VDD (limit 1.5% for the     ``slice-route-5``
+                            top), in the middle of the partitions
+ECO revision                see ``runs/partition-eco-5.rst``                      ``partition-eco-5``
 ==========================  ====================================================  ======================
 
-The flow now connects the wrap repeaters' supply, but the slice has not been
-built with that change. The shift timing check has not run on the slice,
-which has no routed database on the current partition. The SRAM timing stays
-an estimate until slow and fast models exist, and the ECO revision has not
-been built.
+The SRAM timing stays an estimate until slow and fast models exist.

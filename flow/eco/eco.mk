@@ -56,9 +56,11 @@ $(ECO_BUILD)/eco/patch.tsv: $(ECO_BASE)/synth.v $(ECO_BASE)/final.v $(ECO_BUILD)
 
 # Patch, place and route the ECO in the routed base database
 $(ECO_BUILD)/final.odb: $(ECO_BASE)/final.odb $(ECO_BUILD)/eco/patch.tsv constraints/$(LEVEL).sdc \
-		flow/eco/apply.tcl flow/eco/route.tcl
+		flow/eco/apply.tcl flow/eco/route.tcl flow/eco/hold.tcl
 	@mkdir -p $(ECO_BUILD)/reports $(ECO_BUILD)/logs
 	ECO_BASE_DB=$(ECO_BASE)/final.odb ECO_PATCH=$(ECO_BUILD)/eco/patch.tsv BUILD_DIR=$(ECO_BUILD) \
 		openroad -no_init -no_splash -exit flow/eco/apply.tcl 2>&1 | tee $(ECO_BUILD)/logs/eco_apply.log
 	BUILD_DIR=$(ECO_BUILD) openroad -no_init -no_splash -exit flow/eco/route.tcl 2>&1 \
 		| tee $(ECO_BUILD)/logs/eco_route.log
+	BUILD_DIR=$(ECO_BUILD) openroad -no_init -no_splash -exit flow/eco/hold.tcl 2>&1 \
+		| tee $(ECO_BUILD)/logs/eco_hold.log
