@@ -160,7 +160,7 @@ signoff-eco-stc_partition:
 	signoff run signoff/stc_partition_eco.toml
 
 signoff-eco-stc_slice:
-	$(MAKE) synth gds LEVEL=stc_slice REVISION=eco
+	$(MAKE) synth gds route LEVEL=stc_slice REVISION=eco
 	signoff run signoff/stc_slice_eco.toml
 
 # Own checks on the final databases and netlists: scan shift, shift

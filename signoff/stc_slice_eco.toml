@@ -7,12 +7,12 @@ design = "design_eco.json"
 # left equivalent mutants counted as survivors
 patience = 3
 
-# The top is frozen: its database is the base revision's, and only the
-# partition's views and layout change. The stream-out merges the ECO
-# partition's GDS.
+# The top is frozen: its database is a copy of the base revision's, and
+# only the partition's views and layout change. The stream-out merges the
+# ECO partition's GDS.
 [files]
 synth = "build/eco/stc_slice/synth.v"
-odb = "build/stc_slice/final.odb"
+odb = "build/eco/stc_slice/final.odb"
 gds = "build/eco/stc_slice/final.gds"
 
 [[mode]]
