@@ -94,10 +94,21 @@ Hold step
 
 The ECO stage now repairs hold on the routed ECO database
 (``flow/eco/hold.tcl``): it added 3 hold buffers with every other cell
-locked, took the wires off their nets and routed them again. HOLD_RESULT
-Its database was not signed off again before the end of this run's time.
+locked, took the wires off their nets and routed them again, on 8 threads. Its
+detailed route left 125 violations after the first pass, HOLD_PASSES. Its
+database was not signed off again.
 
 Slice
 -----
 
-SLICE_RESULT
+``signoff run signoff/stc_slice_eco.toml`` ran on the ECO partition before
+its hold step, with the base top and the ECO partition's views and GDS. By
+the end of this run's time it had passed lock, design, size, structure,
+crossings, equivalence, parasitics, placement, corners, grid, bench,
+constraints, clocks, exceptions, SDC, rtl, coverage and routing, and
+failed slack and electrical with the base top's own misses (hold -17.4 ps
+at SS on ``scan_in[1]`` into ``u_partition_0``, slew on 23 pins). Its
+``frozen`` check could not run, because the configuration named the base
+top's database both as the start and as the final layout; the ECO slice's
+database is now a copy of the base top (``make route LEVEL=stc_slice
+REVISION=eco``), which has not been judged. The run did not finish.
