@@ -95,8 +95,10 @@ Hold step
 The ECO stage now repairs hold on the routed ECO database
 (``flow/eco/hold.tcl``): it added 3 hold buffers with every other cell
 locked, took the wires off their nets and routed them again, on 8 threads. Its
-detailed route left 125 violations after the first pass, HOLD_PASSES. Its
-database was not signed off again.
+detailed route left 125 violations after the first pass and was still in its
+second pass after 40 minutes, at the end of this run's time, so the ECO
+database in the table above is the one before the hold step, and no
+database of the hold step was signed off.
 
 Slice
 -----

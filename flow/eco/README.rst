@@ -67,6 +67,12 @@ DRT-1231 (a pin without an access point), the wires of the nets that the
 message names are removed as well, and the route is run again, at most three
 times.
 
+``hold.tcl`` then repairs hold on the routed ECO from its own extraction.
+A new register's scan link can reach a flop on a clock leaf about 35 ps
+later than its own, and misses hold at every corner. The new buffers are
+legalized with every other cell locked, their nets are routed, and the
+files above are written again.
+
 Results
 -------
 
