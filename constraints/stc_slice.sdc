@@ -124,6 +124,16 @@ if {$mode eq "flow"} {
     set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
 }
 
+# Flow view only: raise the partition views' hold times by a quarter. The
+# views give the hold time at a partition input as one number without the
+# partition tree's on-chip variation, and flat timing of slice-route-5 at
+# FF needed 166.0 ps at u_partition_0/load_data[121] where the fast view
+# gives 132.8 ps. Repair at the top then holds the load bus, the control
+# inputs and the scan inputs to what flat timing finds.
+if {$mode eq "flow"} {
+    set_timing_derate -cell_check -early 1.25 [get_lib_cells */stc_partition]
+}
+
 # Both resets are asynchronous and pass two synchronizer registers in
 # their own domain, so the first register needs the value within one core
 # cycle and has no hold check

@@ -43,6 +43,12 @@ if {$eco_repair} {
         }
     }
 
+    # Record the routing changes from here on
+    set incremental [expr {![catch {global_route -start_incremental} message]}]
+    if {!$incremental} {
+        puts "eco_timing: incremental global route not started ($message)"
+    }
+
     # Take the hold buffers off the paths that miss setup. Hold repair before
     # routing once put chains of up to 20 buffers on the load inputs, whose
     # registers a misplaced leaf buffer clocked late, and the routed paths then
@@ -82,7 +88,22 @@ if {$eco_repair} {
     # is left to the buffer removal above.
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations
+
+    # Legalize the new and resized cells alone, so that every other cell
+    # keeps its place and its wires
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name] &&
+            [dict get $cells_before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
     detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
 
     # Take the wires off every net whose pins changed, moved or are new
     set changed {}
@@ -116,13 +137,20 @@ if {$eco_repair} {
     }
     set added [expr {[llength [$block getInsts]] - [dict size $cells_before]}]
     puts "eco_timing: $added cells added in all, [dict size $changed] nets to route again"
-    # Route globally again for the guides of the changed nets. An incremental
-    # route from the loaded database stopped with GRT-0703, since the guides
-    # read back do not reach every pin. The other nets keep their wires.
+
+    # Route the changed nets globally, the others keep their guides. A
+    # global route of every net is the fallback where the incremental one
+    # did not start or fails.
     foreach {layer adjustment} $layer_adjustments {
         set_global_routing_layer_adjustment $layer $adjustment
     }
-    global_route -congestion_report_file $reports/congestion_eco.rpt
+    if {$incremental && [catch {global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt} message]} {
+        puts "eco_timing: incremental global route failed ($message)"
+        set incremental 0
+    }
+    if {!$incremental} {
+        global_route -congestion_report_file $reports/congestion_eco.rpt
+    }
     set route_options {}
     if {[info exists detail_route_end_iteration]} {
         lappend route_options -droute_end_iter $detail_route_end_iteration

@@ -292,10 +292,12 @@ foreach flop $new_flops {
     puts "eco: [$flop getName] clocked from [$clock_net getName] beside [$best getName]"
 }
 
-# Link each new flop into the chain ahead of the nearest base scan flop,
-# which takes its scan enable. Each flop inverts, so a base flop that gets
-# an odd number of new flops ahead of it also gets an inverter, which
-# keeps the polarity of every chain.
+# Link each new flop into the chain ahead of the nearest base scan flop on
+# its own clock leaf, which takes its scan enable. A successor on another
+# leaf missed hold by 14 ps at FF in partition-eco-5, because its clock
+# came about 35 ps later. Each flop inverts, so a base flop that gets an
+# odd number of new flops ahead of it also gets an inverter, which keeps
+# the polarity of every chain.
 set scan_flops {}
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]] && [dict exists $cells_before [$inst getName]]} {
@@ -305,13 +307,20 @@ foreach inst [$block getInsts] {
 set linked {}
 foreach flop $new_flops {
     set where [inst_centre $flop]
+    set clock_net [[$flop findITerm CLK] getNet]
     set best ""
     foreach inst $scan_flops {
+        if {[[$inst findITerm CLK] getNet] ne $clock_net} {
+            continue
+        }
         set gap [distance $where [inst_centre $inst]]
         if {$best eq "" || $gap < $best_gap} {
             set best $inst
             set best_gap $gap
         }
+    }
+    if {$best eq ""} {
+        eco_error "no base scan flop on the clock leaf of [$flop getName]"
     }
     set scan_input [$best findITerm SI]
     set upstream [$scan_input getNet]
@@ -320,7 +329,7 @@ foreach flop $new_flops {
     $scan_input disconnect
     $scan_input connect [[$flop findITerm QN] getNet]
     dict lappend linked [$best getName] [$flop getName]
-    puts "eco: [$flop getName] linked ahead of [$best getName]"
+    puts "eco: [$flop getName] linked ahead of [$best getName] on [$clock_net getName]"
 }
 set inverters 0
 dict for {name flops} $linked {

@@ -25,9 +25,15 @@ foreach sdc $sdc_files {
 set_propagated_clock [all_clocks]
 puts [format "eco: before hold repair, setup WNS %.1f ps, hold WNS %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 
-# Repair hold with buffers. A new register's scan link can reach a flop
-# whose clock leaf is about 35 ps later than its own, and the link then
-# misses hold at every corner.
+# Stop here when hold is met, so that the routed ECO stays as it is
+if {[sta::worst_slack -min] >= 0} {
+    puts "eco: hold met, no buffers added"
+    exit
+}
+
+# Repair hold with buffers. New registers join the chain ahead of a flop
+# on their own clock leaf, so this step is a safety net for short paths
+# that the patch's placement makes.
 remove_fillers
 set before {}
 foreach inst [$block getInsts] {

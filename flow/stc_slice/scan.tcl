@@ -35,10 +35,16 @@ proc serpentine {band} {
         [lsort -integer -index 2 [lrange $band 0 [expr {$half - 1}]]] \
         [lsort -integer -decreasing -index 2 [lrange $band $half end]]]
 
-    # Keep a synchronizer's first stage off the end of the chain
-    set last [lindex $order end]
-    if {[string match *sync_first* [[lindex $last 0] getName]] && [llength $order] > 1} {
-        set order [lreplace $order end-1 end $last [lindex $order end-1]]
+    # Keep a synchronizer's first stage off the end of the chain. Several
+    # first stages can stand together at the end of a band, so the last
+    # other register moves to the end.
+    for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+        if {![string match *sync_first* [[lindex $order $index 0] getName]]} {
+            break
+        }
+    }
+    if {$index >= 0} {
+        set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
     }
     return $order
 }

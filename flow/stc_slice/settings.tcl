@@ -123,8 +123,10 @@ set hold_margin 5.0
 
 # Routing
 set global_route_hold_repair 1
-# Repair on the routed database is off, see flow/eco_timing.tcl
-set eco_repair 0
+# Repair slew and hold on the routed wires. slice-route-5 missed hold by
+# 16.5 ps at P0's scan inputs and slew on 23 long control nets across the
+# partitions, both after routing.
+set eco_repair 1
 set eco_hold_margin 3.0
 # M6 and M7 carry no cell pins, so they keep less in reserve. M6 keeps
 # none, because over a partition the global router already counts only 4 of
