@@ -833,6 +833,44 @@ by hand at under 0.1 mV and does not set the pitch. The straps keep their
 0.12 um width, 0.072 um spacing and 0.3 um offset, and remain the
 partition's supply pins.
 
+Top grid
+~~~~~~~~
+
+The top's sign-off analysis draws each partition's power (about 75 mW at the
+analysis corner) at a single point in the middle of the block, 68.85 um
+above the die's south edge, and not over the block's area. From that point
+the current spreads through the partition's own M5 straps (0.12 um, about
+3.9 ohm/um) to the nearest M6 straps of the top, along them to the M7
+straps, and up to the M7 supply pins. The drop at the point is set by the
+straps within a few microns of it.
+
+=====================================  ====================  ====================
+figure                                 slice-route-5 grid    this grid
+=====================================  ====================  ====================
+M6 straps                              0.288 um, every       0.544 um, every
+                                       5.4 um                5.4 um
+nearest M6 strap to the middle         1.97 um below         VSS 0.05 um below,
+                                                             VDD 0.05 um above
+M7 straps                              0.544 um, every       0.544 um, every
+                                       10.8 um               2.7 um
+drop at the worst partition, VSS       3.33%                 1.18%
+drop at the worst partition, VDD       3.21%                 1.27%
+=====================================  ====================  ====================
+
+The second column comes from the sign-off analysis of slice-route-5, and the
+third from the same analysis on trial grids over that run's floorplan, which
+gave 3.33% for the old grid as well. The drop moves with the distance of
+each net's nearest M6 strap from the middle of the partition: a pair whose
+VSS strap covered the middle and whose VDD strap stood 0.18 um above it gave
+1.20% and 1.46%. The M6 pair is therefore centred on the middle. A real
+partition draws its current over its whole area, through about 1,000
+crossings of its M5 straps with the top's M6 straps, so the figures above
+overstate the top's share for the partitions.
+
+M7 carried 1.3% of the top's signal demand in slice-route-5, so the denser
+M7 straps cost little routing. The wider M6 straps take about 10 of the 42
+M6 tracks in every 5.4 um where 6 were taken before.
+
 Reset lengths
 -------------
 

@@ -86,13 +86,22 @@ set strap_width 0.12
 set strap_spacing 0.072
 set strap_pitch 5.4
 set strap_offset 0.3
-set m6_strap_width 0.288
+# The top's drop analysis draws each partition's whole current at one
+# point in the middle of the block (at 68.85 um), and from there it spreads
+# through the partition's M5 straps to the top's M6 and M7. With M6 straps
+# of 0.288 um every 5.4 um, the nearest 1.97 um below the middle, and M7
+# every 10.8 um, that point dropped 3.33% (slice-route-5). An M6 pair
+# centred on the middle (VSS 68.26 to 68.80 um, VDD 68.90 to 69.44 um), M6
+# at the widest width of the table and M7 every 2.7 um gave 1.18% on VSS and
+# 1.27% on VDD on the same floorplan. M7 carried 1.3% of the top's signal
+# demand, so its straps cost little.
+set m6_strap_width 0.544
 set m6_strap_spacing 0.096
 set m6_strap_pitch 5.4
-set m6_strap_offset 1.0
+set m6_strap_offset 2.65
 set m7_strap_width 0.544
 set m7_strap_spacing 0.128
-set m7_strap_pitch 10.8
+set m7_strap_pitch 2.7
 set m7_strap_offset 2.0
 
 # Placement
