@@ -198,10 +198,12 @@ check-flat:
 # Hand-off views of both levels and revisions
 include flow/handoff.mk
 
-# Own checks on the ECO revision: scan shift through every chain, with
-# the new registers in them, at both levels
+# Own checks on the ECO revision: the skip bench on the patched RTL, and
+# scan shift through every chain, with the new registers in them, at both
+# levels
 signoff-eco-checks:
 	@mkdir -p $(CHECK_LOGS)
+	build/eco/tests/unit/run_partition_skip.sh 2>&1 | tee $(CHECK_LOGS)/eco_partition_skip.log || status=1; \
 	SCAN_OUT=build/scansim/eco tests/scan/run.sh stc_partition build/eco/stc_partition/final.v \
 		2>&1 | tee $(CHECK_LOGS)/scan_eco_stc_partition.log || status=1; \
 	SCAN_OUT=build/scansim/eco tests/scan/run.sh stc_slice build/stc_slice/final.v build/eco/stc_partition/final.v \

@@ -528,6 +528,16 @@ global route of ``partition-route-4``), and a ring input counts hold from
 45 ps, which leaves 10 ps for the skew between neighbours. With 30 ps, the
 boundary registers of ``partition-route-4`` took two hold buffers each.
 
+A partition's timing view gives each input one hold time against its clock
+pin. It carries the partition tree's latency without the late derate that
+flat timing applies to it, so the top's repair met hold on the views while
+flat timing found the load bus 13.0 ps short at FF (slice-route-5,
+``load_data[121]`` of P0: 132.8 ps in the fast view, 166.0 ps flat). The top's
+flow constraints therefore raise the views' hold times by a quarter, which
+matches that path, and sign-off and flat timing judge the unraised figures.
+The ring inputs keep 18 ps or more with the raise, so it adds no buffer in
+the channels.
+
 Sizes and budgets
 -----------------
 

@@ -63,24 +63,47 @@ Running the benches
 -------------------
 
 The tree is a repository root of its own, so the unit bench scripts run in
-it unchanged on the patched RTL::
+it on the patched RTL::
 
     build/eco/tests/unit/run_decoder.sh
     build/eco/tests/unit/run_partition_ports.sh
+    build/eco/tests/unit/run_partition_skip.sh
     build/eco/tests/unit/run_partition.sh
 
-``tests.patch`` makes each of them expect the ECO behaviour:
+``tests.patch`` makes each of them expect the ECO behaviour. It also adds
+``stc_partition_skip_tb`` and its script, which exist only in the ECO tree:
 
 ==============================  ==============================================================
 bench                           ECO check
 ==============================  ==============================================================
 ``stc_decoder_tb``              ``skip_writeback_a`` and ``_b`` in the cycle ahead of every
                                 output quarter, against the rule applied to the case file
-``stc_partition_port_tb``       ``ring_prev_wb_en`` and ``stat_flips`` of every skipped
-                                codeword, from the values at the decoder input
+``stc_partition_port_tb``       ``ring_prev_wb_en`` in every output beat of both phases and
+                                ``stat_flips`` of every codeword whose flag the ports predict,
+                                and every column read against the values already known
+``stc_partition_skip_tb``       ``ring_prev_wb_en`` and ``stat_flips`` of every codeword,
+                                against the rule applied to the values at the decoder input
 ``stc_partition_tb``            write counts, slot contents, flip reports and ring enables,
                                 with skipped codewords left as they were
 ==============================  ==============================================================
+
+Sign-off also runs ``stc_partition_port_tb`` on the netlist, so it reads
+nothing but the ports. Its ring is looped back, so the column half of every
+codeword at the decoder input is the partition's own ``ring_next_rd_data``
+one cycle earlier. The row half comes from the bench's copy of the row slot.
+That copy is exact after a load, and after a column read and the column
+writebacks of the slot, until a row writeback that is not skipped or a
+reset. A codeword's flag is predicted when one of its known magnitudes is
+below 5 or when all 128 values are known. For any other codeword the bench
+only checks that no enable is set while the phase disables the column half.
+Two crafted blocks are decoded as the row slot against ``B(0)``, one in
+phase X and one in phase L. They give predicted codewords on both sides of
+every term of the rule (smallest magnitude 5 and 4, odd parity, nonzero
+syndrome) and pairs whose two codewords differ in their flag.
+
+``stc_partition_skip_tb`` runs the port bench inside it and reads the decoder
+input through the RTL hierarchy, so it checks the codewords that the port
+bench cannot predict as well, on the RTL only.
 
 Each bench also fails when its run meets no skipped codeword. The patched
 benches fail on the base RTL, and the decoder bench does not build against
