@@ -35,6 +35,7 @@ partition-route-4       stc_partition  8          routing    -38.1     -800 ps  
 slice-grt-4             stc_slice      8          grt        -168.8    -1.28 ns  +5.4   0         11,060 (top)  74,027
 partition-route-5       stc_partition  8          routing    +1.2      0         -0.0   0         31,426        6,273
 slice-route-5           stc_slice      8          routing    +16.2     0         -16.2  0         13,296 (top)  74,027
+partition-eco-6         stc_partition  8          ECO        +1.1      0         +1.1   0         31,468        6,278
 ======================  =============  =========  =========  ========  ========  =====  ========  ============  ==========
 
 Area is the placed standard-cell and macro area of a partition, and the die
@@ -78,3 +79,5 @@ Records
   to convergence on the views of ``partition-route-5``: setup met, hold,
   slew and IR drop open.
 * ``partition-eco-5.rst``: the ECO revision on the routed base partition.
+* ``partition-eco-6.rst``: the ECO revision with new registers on their own
+  clock leaves and a port-only ECO bench; its sign-off passes every check.

@@ -18,10 +18,10 @@ stc_partition_eco,core_area_um2,12471.1
 stc_partition_eco,die_area_um2,12964.5
 stc_partition_eco,excepted_endpoints,0
 stc_partition_eco,exceptions,2
-stc_partition_eco,hold_slack_ns,-0.014236
+stc_partition_eco,hold_slack_ns,0.001132
 stc_partition_eco,period_ns,0.8889
 stc_partition_eco,power_mw,75.4676
-stc_partition_eco,setup_slack_ns,0.001233
+stc_partition_eco,setup_slack_ns,0.001299
 stc_partition_eco,synth_cells,28429
 stc_partition_eco,timed_endpoints,22034
 stc_partition_eco,wire_length_um,297713
