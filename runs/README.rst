@@ -36,6 +36,8 @@ slice-grt-4             stc_slice      8          grt        -168.8    -1.28 ns 
 partition-route-5       stc_partition  8          routing    +1.2      0         -0.0   0         31,426        6,273
 slice-route-5           stc_slice      8          routing    +16.2     0         -16.2  0         13,296 (top)  74,027
 partition-eco-6         stc_partition  8          ECO        +1.1      0         +1.1   0         31,468        6,278
+release-run-1           stc_partition  8          routing    +1.2      0         -0.0   0         31,426        6,273
+release-run-1           stc_slice      8          routing    +9.3      0         +0.9   0         13,784 (top)  74,027
 ======================  =============  =========  =========  ========  ========  =====  ========  ============  ==========
 
 Area is the placed standard-cell and macro area of a partition, and the die
@@ -81,3 +83,6 @@ Records
 * ``partition-eco-5.rst``: the ECO revision on the routed base partition.
 * ``partition-eco-6.rst``: the ECO revision with new registers on their own
   clock leaves and a port-only ECO bench; its sign-off passes every check.
+* ``release-run-1.rst``: both levels and revisions from a clean clone with
+  ``make signoff``: the partition and the ECO partition pass, and the top
+  and the ECO top miss one pin's slew (326.2 ps).

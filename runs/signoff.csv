@@ -26,16 +26,30 @@ stc_partition_eco,synth_cells,28429
 stc_partition_eco,timed_endpoints,22034
 stc_partition_eco,wire_length_um,297713
 stc_slice,bench_cycles_per_block,296
-stc_slice,cell_area_um2,1965.54
+stc_slice,cell_area_um2,2001.3
 stc_slice,core_area_um2,102838
 stc_slice,die_area_um2,104278
 stc_slice,excepted_endpoints,204
 stc_slice,exceptions,8
-stc_slice,hold_slack_ns,-0.016455
+stc_slice,hold_slack_ns,0.003758
 stc_slice,max_delays_ns,0.8889
 stc_slice,period_ns,0.8889
-stc_slice,power_mw,341.037
-stc_slice,setup_slack_ns,0.016653
+stc_slice,power_mw,341.1
+stc_slice,setup_slack_ns,0.010084
 stc_slice,synth_cells,9823
 stc_slice,timed_endpoints,15222
-stc_slice,wire_length_um,338691
+stc_slice,wire_length_um,349540
+stc_slice_eco,bench_cycles_per_block,296
+stc_slice_eco,cell_area_um2,2001.3
+stc_slice_eco,core_area_um2,102838
+stc_slice_eco,die_area_um2,104278
+stc_slice_eco,excepted_endpoints,204
+stc_slice_eco,exceptions,8
+stc_slice_eco,hold_slack_ns,0.003758
+stc_slice_eco,max_delays_ns,0.8889
+stc_slice_eco,period_ns,0.8889
+stc_slice_eco,power_mw,341.12
+stc_slice_eco,setup_slack_ns,0.010084
+stc_slice_eco,synth_cells,9823
+stc_slice_eco,timed_endpoints,15222
+stc_slice_eco,wire_length_um,349540
