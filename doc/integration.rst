@@ -246,10 +246,10 @@ figure                                 measured               run
 =====================================  =====================  =======================
 partition drop, worst rail             0.431% (3.02 mV),      ``partition-route-5``
                                        an estimate
-top drop, partitions included          3.33% (VSS), 3.21%     ``slice-route-5``
+top drop, partitions included          0.83% (VSS), 0.73%     ``release-run-1``
                                        (VDD), an estimate
-partition power at TT on the workload  75.5 mW                ``partition-route-5``
-slice power                            341.0 mW               ``slice-route-5``
+partition power at TT on the workload  75.5 mW                ``release-run-1``
+slice power                            341.1 mW               ``release-run-1``
 =====================================  =====================  =======================
 
 Scan and test modes
@@ -304,27 +304,33 @@ a folder belong together, because the slice's timing models are written on
 the partition's models of the same revision. The ECO revision's partition is
 built by the ECO stage from the base revision's routed partition
 (``make eco REVISION=eco``), and its slice is the base top with the ECO
-partition's views and GDS (``partition-eco-5``).
+partition's views and GDS (``release-run-1``).
 
 Sign-off status
 ---------------
 
-The base revision's partition is signed off: ``signoff run`` on
-``partition-route-5`` ends with ``SIGNOFF PASS``, and the project's own checks
-on it pass. The slice is not signed off. Only ``SIGNOFF PASS`` from the
-project's ``signoff`` command signs off a level. The slice's run on
-``slice-route-5`` passes routing, DRC, LVS, the supply connection, clocks and
-setup, and leaves these misses, which ``signoff/pending`` lists.
+The partition is signed off in both revisions, and the slice is not. Only
+``SIGNOFF PASS`` from the project's ``signoff`` command signs off a level.
+In ``release-run-1``, a clean build of both levels and revisions,
+``signoff run`` ends with ``SIGNOFF PASS`` for the base and the ECO
+partition, and the project's own checks on them pass. The slice's run
+passes setup, hold, IR drop, clocks, routing, DRC, LVS and the supply
+connection in both revisions, and leaves these misses, which
+``signoff/pending`` lists.
 
 ==========================  ====================================================  ======================
 item                        finding                                               run
 ==========================  ====================================================  ======================
-slice hold                  -16.5 ps at SS, -11.7 ps at FF (17 endpoints), from   ``slice-route-5``
-                            ``scan_in`` into ``u_partition_0``'s scan inputs
-slice slew                  436.1 ps on 23 pins at SS (limit 320 ps)              ``slice-route-5``
-slice IR drop               3.33% on VSS and 3.21% on VDD (limit 1.5% for the     ``slice-route-5``
-                            top), in the middle of the partitions
-ECO revision                see ``runs/partition-eco-5.rst``                      ``partition-eco-5``
+slice slew                  326.2 ps at SS (limit 320 ps) on one pin, the first   ``release-run-1``
+                            wrap repeater after ``u_partition_0``'s
+                            ``ring_prev_wb_data[90]``
+ECO slice, frozen           not judged: sign-off's check does not compare a      ``release-run-1``
+                            layout with itself, and the ECO top is the base top
+                            unchanged (a byte comparison passes)
+flat timing                 setup -25.1 ps at SS on the top's input ports         ``release-run-1``
+                            (``llr_data``, ``hd_ready``); every partition hop
+                            meets setup and hold
+slice scan chain 8          ends on the APB reset synchronizer's first stage      ``release-run-1``
 ==========================  ====================================================  ======================
 
 The SRAM timing stays an estimate until slow and fast models exist.
