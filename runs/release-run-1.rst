@@ -90,7 +90,12 @@ and mutants (29 of 30 and 17 of 20) pass.
 The slew miss is one pin. The net from ``u_partition_0``'s
 ``ring_prev_wb_data[90]`` output at (2, 87) um to the first wrap repeater
 at (106, 107) um carries 35.8 fF of wire, and the routed repair left it
-unbuffered. It stays open in ``signoff/pending``.
+unbuffered. The flow times the partition through its Liberty view, which
+gives the output 252.6 ps for 37.5 fF (the same with the flow's and with
+sign-off's SS parasitics), below the repair's target of 272 ps (the 15%
+slew margin). Sign-off reads the partition's own driver and wires and
+finds 326.2 ps at the repeater. The view understates this output's
+transition by about 70 ps. The miss stays open in ``signoff/pending``.
 
 The ECO top is the base top's database unchanged (the same checksum) with
 the ECO partition's views and GDS. Its sign-off gives the same figures
