@@ -330,7 +330,7 @@ ECO slice, frozen           not judged: sign-off's check does not compare a     
 flat timing                 setup -25.1 ps at SS on the top's input ports         ``release-run-1``
                             (``llr_data``, ``hd_ready``); every partition hop
                             meets setup and hold
-slice scan chain 8          ends on the APB reset synchronizer's first stage      ``release-run-1``
+slice scan chain 8          starts on the APB reset synchronizer's first stage    ``release-run-1``
 ==========================  ====================================================  ======================
 
 The SRAM timing stays an estimate until slow and fast models exist.

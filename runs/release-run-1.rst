@@ -123,7 +123,7 @@ shift timing, slice              passes, hold +21.8 ps at SS, +3.3 ps at FF
 four-state power-up              passes
 floorplan and SLVT share         pass at both levels
 scan chain targets               partition passes, slice fails: chain 8
-                                 ends on ``sync_first`` of the APB reset
+                                 starts on ``sync_first`` of the APB reset
                                  synchronizer
 flat timing, func                SS setup -25.1 ps (25 endpoints, the worst
                                  from ``llr_data`` and ``hd_ready``), hold
