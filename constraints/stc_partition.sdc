@@ -45,6 +45,13 @@ if {$mode eq "shift"} {
 # Port drivers and loads
 set_load 8.0 [all_outputs]
 
+# A ring output may drive the wrap link's first stage: from a pin on the
+# west edge across the partition to the first repeater in the channel,
+# up to 131 um of M6 and M7 (the pin edge, 97.2 um, the halo and up to
+# 26 um along the channel), about 38 fF with the repeater's input. Sized
+# for 8 fF, the port buffer (BUFx2) reached 326 ps there in sign-off.
+set_load 40.0 [get_ports {ring_prev_wb_* ring_next_rd_*}]
+
 # Flow view only: repair splits nets above 40 loads. Nets of fanout 60
 # that met the slew limit at global route reached 375 ps once routed.
 if {$mode eq "flow"} {

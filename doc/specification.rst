@@ -512,6 +512,14 @@ clock's late derate and the setup uncertainty come on top, so it keeps
 about 420 um along the long arm (see Top routing). A neighbour hop across a
 9.5 um channel uses the same budget with room to spare.
 
+Each output is timed with a load of 8 fF except the ring outputs, which can
+drive the wrap link's first stage. That stage runs from a pin on P0's west
+edge across the partition and up to 26 um along the channel to the first
+repeater, about 131 um of wire and 38 fF with the repeater's input, so the
+ring outputs are timed with 40 fF. Sized for 8 fF, the port buffer was a
+BUFx2, and sign-off found 326.2 ps at the first repeater (release-run-1)
+against the slew limit of 320 ps.
+
 Every input is launched by a register, in the top or in the neighbour
 partition. At FF that register's clock-to-output, through its inverter and
 output buffer, is at least 50 ps (51.7 to 53.9 ps at the placed partition's

@@ -35,17 +35,17 @@ proc serpentine {band} {
         [lsort -integer -index 2 [lrange $band 0 [expr {$half - 1}]]] \
         [lsort -integer -decreasing -index 2 [lrange $band $half end]]]
 
-    # Keep a synchronizer's first stage off the end of the chain. Several
-    # first stages can stand together at the end of a band, so the last
-    # other register moves to the end.
-    for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
-        if {![string match *sync_first* [[lindex $order $index 0] getName]]} {
-            break
-        }
+    # Keep a synchronizer's first stage off both ends of the chain. Several
+    # first stages can stand together at either end of a band, so the
+    # nearest other register moves to that end.
+    set others [lsearch -all -not -glob [lmap entry $order {[lindex $entry 0] getName}] *sync_first*]
+    if {[llength $others] < 2} {
+        error "scan: a band of [llength $order] registers has fewer than two that are not first stages"
     }
-    if {$index >= 0} {
-        set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
-    }
+    set first [lindex $others 0]
+    set order [concat [list [lindex $order $first]] [lreplace $order $first $first]]
+    set last [lindex $others end]
+    set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
     return $order
 }
 
