@@ -208,9 +208,4 @@ signoff-eco-checks:
 		2>&1 | tee $(CHECK_LOGS)/scan_eco_stc_partition.log || status=1; \
 	SCAN_OUT=build/scansim/eco tests/scan/run.sh stc_slice build/stc_slice/final.v build/eco/stc_partition/final.v \
 		2>&1 | tee $(CHECK_LOGS)/scan_eco_stc_slice.log || status=1; \
-	if cmp build/stc_slice/final.odb build/eco/stc_slice/final.odb; then \
-		echo "eco: ECO top equals the base top, PASS"; \
-	else \
-		echo "eco: ECO top differs from the base top, FAIL"; false; \
-	fi 2>&1 | tee $(CHECK_LOGS)/eco_top_frozen.log || status=1; \
 	exit $${status:-0}

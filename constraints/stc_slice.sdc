@@ -56,8 +56,17 @@ if {![info exists ::writing_views] || !$::writing_views} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 }
 
-set core_outside [at_mean_arrival clk]
-set apb_outside [at_mean_arrival pclk]
+# Count the port budgets from the register nearest the mean clock arrival
+# of the top's own registers. Flat timing also sees the partitions'
+# registers, which come about 20 ps later, so it supplies that register
+# through top_reference_register.
+if {[info commands ::top_reference_register] ne ""} {
+    set core_outside [::top_reference_register clk]
+    set apb_outside [::top_reference_register pclk]
+} else {
+    set core_outside [at_mean_arrival clk]
+    set apb_outside [at_mean_arrival pclk]
+}
 
 # Channel values from the demapper
 set_input_delay {*}$core_outside -max 400.0 [get_ports {llr_valid llr_data* llr_last}]

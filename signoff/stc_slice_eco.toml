@@ -90,7 +90,9 @@ names = ["apb_paddr[0]", "apb_paddr[1]",
 reason = "the registers are word-aligned and use only bits 1 and 0 of the write data"
 
 # The requirements freeze the top in the ECO: its cells, places, wires,
-# pins and clock tree stay those of the routed base revision
+# pins and clock tree stay those of the routed base revision. The start is
+# the base top's DEF, because frozen refuses a start database that is the
+# final database itself, which the ECO top's copy is.
 [frozen]
-start = "build/stc_slice/final.odb"
+start = "build/stc_slice/final.def"
 keep = ["netlist", "placement", "clock_tree", "pins", "pin_order", "outline"]

@@ -246,6 +246,51 @@ if {!$no_spef} {
     }
 }
 
+# Choose the register that the slice constraints count the port budgets
+# from, as sign-off does at the top, where the partitions are blocks: the
+# register nearest the mean clock arrival of the top's own registers
+proc top_reference_register {clock} {
+    if {$::ideal_clocks} {
+        return [list -clock $clock]
+    }
+    foreach other [all_clocks] {
+        set_propagated_clock $other
+    }
+    set own {}
+    set times {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies] $clock] {
+        if {[string match u_partition_* [get_full_name $pin]]} {
+            continue
+        }
+        dict set own $pin $corners
+        dict for {corner time} $corners {
+            dict lappend times $corner $time
+        }
+    }
+    if {[dict size $own] == 0} {
+        error "no register of the top on $clock"
+    }
+    set means [dict map {corner values} $times {
+        expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+    }]
+    set ranked {}
+    dict for {pin corners} $own {
+        set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {![dict exists $rising $clock]} {
+            continue
+        }
+        set off 0
+        dict for {corner time} [dict get $rising $clock] {
+            set off [expr {max($off, abs($time - [dict get $means $corner]))}]
+        }
+        lappend ranked [list $off [get_full_name $pin] $pin]
+    }
+    lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off name pin
+    puts [format "flat: %s budgets count from %s, %d top registers, mean %.1f ps" $clock $name \
+        [dict size $own] [expr {[lindex [dict values $means] 0] * 1e12}]]
+    return [list -clock $clock -reference_pin $pin]
+}
+
 # Read the slice constraints in the session's mode. The constraints set
 # the port budgets against the mean arrival of the tree, so the tree is
 # declared built first.
