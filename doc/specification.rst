@@ -403,8 +403,13 @@ In a partition, most registers sit behind one of 24 clock gates, and the tree
 builder gives each gate a tree of its own. After the tree is built, a buffer
 is put in front of each gate whose registers come more than 6 ps ahead of the
 ungated registers, until none does. The ungated registers include most port
-registers, whose clock must stay within 44.4 ps of the mean arrival. The SRAM
-clock pins hang on the register tree, each by a buffer beside the nearest leaf.
+registers, whose clock must stay within 44.4 ps of the mean arrival. The
+leaves of the ring input registers are delayed in the same way, because the
+ring inputs' budget counts from the mean arrival and leaves no room for an
+early capture clock. A register that the builder hangs on a branch buffer,
+beside that buffer's leaves, is moved to the nearest of those leaves, since it
+would otherwise come a level early. The SRAM clock pins hang on the register
+tree, each by a buffer beside the nearest leaf.
 
 Each reset is synchronized in its own domain for both assertion and release
 by a ``stc_reset_sync`` of two registers. The synchronized level resets the

@@ -150,6 +150,54 @@ foreach entry [far_clock_buffers 10 $clock_recentre_every_level] {
 }
 puts "cts: $moved clock buffers moved to their loads"
 
+# Move each register that the builder hung on a branch buffer beside its
+# leaf buffers onto the nearest of those leaves. Such a register is a level
+# early: a ring input register of the partition came 94 ps ahead of the
+# mean arrival, and its path missed setup by 11.9 ps at global route.
+set rehung 0
+foreach inst [$block getInsts] {
+    if {![regexp {^clkbuf_[0-9]+_} [$inst getName]]} {
+        continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set registers {}
+    set leaves {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set sink [$iterm getInst]
+        set master [[$sink getMaster] getName]
+        if {[string match SDF* $master] || [string match DFF* $master]} {
+            lappend registers $iterm
+        } elseif {[string match clkbuf_leaf_* [$sink getName]]} {
+            lappend leaves $sink
+        }
+    }
+    if {[llength $registers] == 0 || [llength $leaves] == 0} {
+        continue
+    }
+    foreach iterm $registers {
+        lassign [$iterm getAvgXY] valid x y
+        set nearest {}
+        foreach leaf $leaves {
+            set box [$leaf getBBox]
+            set distance [expr {abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2)}]
+            if {$nearest eq {} || $distance < $best} {
+                set nearest $leaf
+                set best $distance
+            }
+        }
+        $iterm disconnect
+        $iterm connect [[$nearest findITerm Y] getNet]
+        incr rehung
+    }
+}
+puts "cts: $rehung registers moved from branch buffers onto leaves"
+
 # Find the leaf nets of a tree: nets below a root, through clock buffers,
 # that clock at least one register
 proc clock_leaves {root} {
@@ -361,6 +409,52 @@ if {[info exists gate_balance_buffer]} {
         puts [format "cts: %-55s %4d registers at %.1f ps" [$gate getName] [llength $registers] [mean_arrival $registers]]
     }
     puts "cts: $balance_buffers delay buffers in front of [dict size $gates] clock gates"
+}
+
+# Delay the leaves of the ring input registers that come early. Their
+# budget counts from the mean arrival, but after global routing the leaf
+# of ring_write_valid and ring_write_enable came 23 ps ahead of it, and
+# those inputs missed setup by 4.0 ps. The paths that these registers
+# launch into the register files keep over 300 ps.
+if {[info exists port_leaf_registers]} {
+    if {![info exists ungated]} {
+        error "cts: port_leaf_registers needs the gate balance, which finds the ungated registers"
+    }
+    set leaves [dict create]
+    foreach cell [get_cells $port_leaf_registers] {
+        set clock_pin [[sta::sta_to_db_inst $cell] findITerm CLK]
+        foreach iterm [[$clock_pin getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                dict lappend leaves [$iterm getInst] "[get_full_name $cell]/CLK"
+            }
+        }
+    }
+    set port_buffers 0
+    for {set step 0} {$step < 6} {incr step} {
+        set target [mean_arrival $ungated]
+        set early 0
+        dict for {leaf pins} $leaves {
+            if {[mean_arrival $pins] < $target - $gate_balance_tolerance} {
+                set input [$leaf findITerm A]
+                if {$input eq "NULL"} {
+                    set input [$leaf findITerm CLK]
+                }
+                lassign [$input getAvgXY] found x y
+                buffer_loads [$input getNet] [list $input] $gate_balance_buffer clkbuf_port_delay_$port_buffers $x $y
+                incr port_buffers
+                incr early
+            }
+        }
+        if {$early == 0} {
+            break
+        }
+        estimate_parasitics -placement
+    }
+    dict for {leaf pins} $leaves {
+        puts [format "cts: leaf %-30s %3d ring input registers at %.1f ps" [$leaf getName] [llength $pins] [mean_arrival $pins]]
+    }
+    puts [format "cts: %d delay buffers in front of %d leaves of ring input registers, ungated registers at %.1f ps" \
+        $port_buffers [dict size $leaves] [mean_arrival $ungated]]
 }
 
 # Find the pins on a net and behind its buffers that satisfy a test

@@ -100,6 +100,27 @@ if {$level eq "stc_slice"} {
 # Buffer the ports and repair slew, capacitance and fanout in LVT
 estimate_parasitics -placement
 buffer_ports
+
+# Size the port buffers of the outputs that carry a large load in the
+# constraints. The resizer left a BUFx3 on the ring outputs' 40 fF, whose
+# 152 ps transition cost those paths setup at global route.
+if {[info exists large_load_ports]} {
+    set large_load_buffer_master [[ord::get_db] findMaster $large_load_buffer]
+    set sized 0
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {[lsearch -exact [lmap pattern $large_load_ports {string match $pattern $name}] 1] < 0} {
+            continue
+        }
+        foreach iterm [[$bterm getNet] getITerms] {
+            if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                [$iterm getInst] swapMaster $large_load_buffer_master
+                incr sized
+            }
+        }
+    }
+    puts "place: $sized port buffers sized to $large_load_buffer"
+}
 set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 puts "place: repair_design done after [expr {[clock seconds] - $started}] s"

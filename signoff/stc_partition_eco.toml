@@ -42,13 +42,14 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 8
 
 # The ring ports keep 250 ps in the sender and 150 ps in the receiver, so
-# that the wrap link across the long arm has 488.9 ps
+# that the wrap link across the long arm has 488.9 ps. A ring output drives
+# the wrap link's first stage, about 38 fF.
 [[timing.port]]
 name = "ring_*"
 input_ns = [0.045, 0.7389]
 output_ns = [-0.055, 0.6389]
 driver = "BUFx4_ASAP7_75t_L"
-load_ff = 8
+load_ff = 40
 
 [[timing.port]]
 name = "scan_*"

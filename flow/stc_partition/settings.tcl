@@ -72,6 +72,10 @@ set min_routing_layer M2
 set max_routing_layer M5
 set min_clock_layer M4
 set slvt_share_limit 28
+# The ring outputs carry the wrap link's first stage, 40 fF in the
+# constraints, so their port buffers start as BUFx6f
+set large_load_ports {ring_prev_wb_* ring_next_rd_*}
+set large_load_buffer BUFx6f_ASAP7_75t_L
 set thread_count 8
 
 # Clock tree
@@ -87,6 +91,7 @@ set clock_recentre_every_level 0
 set hold_margin 5.0
 set gate_balance_buffer BUFx2_ASAP7_75t_L
 set gate_balance_tolerance 6.0
+set port_leaf_registers {ring_write_*}
 set scan_regroup_by_leaf 1
 
 # Routing
