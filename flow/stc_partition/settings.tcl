@@ -96,11 +96,11 @@ set scan_regroup_by_leaf 1
 
 # Routing
 set global_route_hold_repair 1
-# Slew and hold repair on the routed wires, timed from routing's SPEF. It
-# ran through on the converged routing of partition-route-4 (53 cells, 850
-# nets rerouted), but the router's passes then stuck at 7 violations and
-# were stopped, so the final database is the routed one.
-set eco_repair 0
+# Slew and hold repair on the routed wires, timed from routing's SPEF.
+# Global route's hold margin of 5 ps fell short where a leaf stands 40 um
+# from its branch buffer: the routed clock came later than estimated and
+# hold missed by 10.0 ps at FF.
+set eco_repair 1
 set eco_hold_margin 3.0
 # Paths within 5 ps of setup on the routed database take SLVT twins
 set eco_vt_swap_margin 5.0
