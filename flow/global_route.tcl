@@ -57,11 +57,7 @@ repair_timing -setup -setup_margin 0 -repair_tns 100
 # minutes with 1,067 misses, so a level can leave it to the routed
 # database.
 if {$global_route_hold_repair} {
-    set route_hold_margin $hold_margin
-    if {[info exists global_route_hold_margin]} {
-        set route_hold_margin $global_route_hold_margin
-    }
-    repair_timing -hold -hold_margin $route_hold_margin -allow_setup_violations
+    repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
     puts "global_route: hold repaired after [expr {[clock seconds] - $started}] s"
 }
 global_route -start_incremental

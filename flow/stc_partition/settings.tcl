@@ -96,14 +96,10 @@ set scan_regroup_by_leaf 1
 
 # Routing
 set global_route_hold_repair 1
-# Global route repairs hold with 15 ps in hand. With 5 ps, hold missed by
-# 10.0 ps at FF once routed, where a leaf stands 40 um from its branch
-# buffer and its routed clock came later than estimated.
-set global_route_hold_margin 15.0
 # Slew and hold repair on the routed wires, timed from routing's SPEF. Its
-# reroute stuck at 272 violations on the routed partition of
-# release-run-2 (and at 7 on partition-route-4), so the final database is
-# the routed one.
+# reroute stuck at 7 router violations on partition-route-4 and at 272 on
+# the routed partition of release-run-2, so the final database is the
+# routed one.
 set eco_repair 0
 set eco_hold_margin 3.0
 # Paths within 5 ps of setup on the routed database take SLVT twins
