@@ -23,16 +23,18 @@ if {[info exists detail_route_end_iteration]} {
     lappend route_options -droute_end_iter $detail_route_end_iteration
 }
 for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 1 -verbose 1 {*}$route_options} message]} {
+    # Keep the router's messages, because the error itself carries only its
+    # code and the pin is named in the message before it
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 1 -verbose 1 {*}$route_options} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
         break
     }
     puts "eco: detailed route stopped: $message"
     set nets {}
-    foreach word [regexp -all -inline {[^\s,;:()]+} $message] {
-        set name [string trim $word "'\"."]
-        if {[$block findNet $name] ne "NULL"} {
-            dict set nets $name 1
-        } elseif {[regexp {^(.*)/([^/]+)$} $name -> inst_name pin] && [$block findInst $inst_name] ne "NULL"} {
+    foreach {line pin_name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+        if {[regexp {^(.*)/([^/]+)$} $pin_name -> inst_name pin] && [$block findInst $inst_name] ne "NULL"} {
             set iterm [[$block findInst $inst_name] findITerm $pin]
             if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
                 dict set nets [[$iterm getNet] getName] 1
