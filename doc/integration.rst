@@ -245,12 +245,12 @@ The drop analysis runs at TT (0.7 V).
 =====================================  =====================  =======================
 figure                                 measured               run
 =====================================  =====================  =======================
-partition drop, worst rail             0.431% (3.02 mV),      ``partition-route-5``
+partition drop, worst rail             0.431% (3.02 mV),      ``release-run-2``
                                        an estimate
-top drop, partitions included          0.83% (VSS), 0.73%     ``release-run-1``
+top drop, partitions included          0.81% (VSS), 0.73%     ``release-run-2``
                                        (VDD), an estimate
-partition power at TT on the workload  75.5 mW                ``release-run-1``
-slice power                            341.1 mW               ``release-run-1``
+partition power at TT on the workload  75.7 mW                ``release-run-2``
+slice power                            342.1 mW               ``release-run-2``
 =====================================  =====================  =======================
 
 Scan and test modes
@@ -310,28 +310,27 @@ partition's views and GDS (``release-run-1``).
 Sign-off status
 ---------------
 
-The partition is signed off in both revisions, and the slice is not. Only
-``SIGNOFF PASS`` from the project's ``signoff`` command signs off a level.
-In ``release-run-1``, a clean build of both levels and revisions,
-``signoff run`` ends with ``SIGNOFF PASS`` for the base and the ECO
-partition, and the project's own checks on them pass. The slice's run
-passes setup, hold, IR drop, clocks, routing, DRC, LVS and the supply
-connection in both revisions, and leaves these misses, which
-``signoff/pending`` lists.
+Neither level is signed off. Only ``SIGNOFF PASS`` from the project's
+``signoff`` command signs off a level. In ``release-run-2``, a clean build
+of both levels, the partition passes every sign-off check but hold, and the
+slice passes every check of its own and fails ``levels`` because the
+partition fails. The ECO revision was not rebuilt to the end in that run,
+and its last sign-off (``release-run-1``, on the earlier partition) passed
+at the partition. ``signoff/pending`` lists these misses.
 
 ==========================  ====================================================  ======================
 item                        finding                                               run
 ==========================  ====================================================  ======================
-slice slew                  326.2 ps at SS (limit 320 ps) on one pin, the first   ``release-run-1``
-                            wrap repeater after ``u_partition_0``'s
-                            ``ring_prev_wb_data[90]``
-ECO slice, frozen           not judged: sign-off's check does not compare a      ``release-run-1``
-                            layout with itself, and the ECO top is the base top
-                            unchanged (a byte comparison passes)
-flat timing                 setup -25.1 ps at SS on the top's input ports         ``release-run-1``
-                            (``llr_data``, ``hd_ready``); every partition hop
-                            meets setup and hold
-slice scan chain 8          starts on the APB reset synchronizer's first stage    ``release-run-1``
+partition hold              -7.64 ps at FF on six endpoints of one clock leaf      ``release-run-2``
+                            (``command_mode[1]`` into
+                            ``u_load_drain.bus_enabled``), which its branch
+                            buffer drives over 40 um
+slice levels                fails with the partition                              ``release-run-2``
+flat timing                 hold -7.6 ps at FF on the partition's paths above;    ``release-run-2``
+                            every partition hop meets setup and hold
+shift timing                partition hold -6.8 ps at FF on three scan paths to   ``release-run-2``
+                            the same leaf; the slice passes
+ECO revision                not signed off on the current partition               ``release-run-2``
 ==========================  ====================================================  ======================
 
 The SRAM timing stays an estimate until slow and fast models exist.

@@ -38,6 +38,8 @@ slice-route-5           stc_slice      8          routing    +16.2     0        
 partition-eco-6         stc_partition  8          ECO        +1.1      0         +1.1   0         31,468        6,278
 release-run-1           stc_partition  8          routing    +1.2      0         -0.0   0         31,426        6,273
 release-run-1           stc_slice      8          routing    +9.3      0         +0.9   0         13,784 (top)  74,027
+release-run-2           stc_partition  8          routing    +7.2      0         -10.0  0         31,486        6,327
+release-run-2           stc_slice      8          routing    +5.7      0         +1.4   0         14,039 (top)  74,027
 ======================  =============  =========  =========  ========  ========  =====  ========  ============  ==========
 
 Area is the placed standard-cell and macro area of a partition, and the die
@@ -86,3 +88,8 @@ Records
 * ``release-run-1.rst``: both levels and revisions from a clean clone with
   ``make signoff``: the partition and the ECO partition pass, and the top
   and the ECO top miss one pin's slew (326.2 ps).
+* ``release-run-2.rst``: ring outputs sized for the wrap link's first
+  stage and the ring inputs' clock leaves balanced: the top's slew closes
+  and the top passes every check of its own, while the partition misses
+  hold by 7.64 ps at FF after three attempts, and the ECO revision stops
+  in its router.

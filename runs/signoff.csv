@@ -1,17 +1,17 @@
 name,figure,value
 stc_partition,bench_cycles_per_block,296
-stc_partition,cell_area_um2,4400.8
+stc_partition,cell_area_um2,4454.2
 stc_partition,core_area_um2,12471.1
 stc_partition,die_area_um2,12964.5
 stc_partition,excepted_endpoints,0
 stc_partition,exceptions,2
-stc_partition,hold_slack_ns,0.001327
+stc_partition,hold_slack_ns,-0.00764
 stc_partition,period_ns,0.8889
-stc_partition,power_mw,75.4634
-stc_partition,setup_slack_ns,0.00125
+stc_partition,power_mw,75.7075
+stc_partition,setup_slack_ns,0.006951
 stc_partition,synth_cells,28419
 stc_partition,timed_endpoints,22018
-stc_partition,wire_length_um,297027
+stc_partition,wire_length_um,297524.6
 stc_partition_eco,bench_cycles_per_block,296
 stc_partition_eco,cell_area_um2,4405.46
 stc_partition_eco,core_area_um2,12471.1
@@ -26,19 +26,19 @@ stc_partition_eco,synth_cells,28429
 stc_partition_eco,timed_endpoints,22034
 stc_partition_eco,wire_length_um,297713
 stc_slice,bench_cycles_per_block,296
-stc_slice,cell_area_um2,2001.3
-stc_slice,core_area_um2,102838
+stc_slice,cell_area_um2,2019.6
+stc_slice,core_area_um2,102837.8
 stc_slice,die_area_um2,104278
 stc_slice,excepted_endpoints,204
 stc_slice,exceptions,8
-stc_slice,hold_slack_ns,0.003758
+stc_slice,hold_slack_ns,0.002652
 stc_slice,max_delays_ns,0.8889
 stc_slice,period_ns,0.8889
-stc_slice,power_mw,341.1
-stc_slice,setup_slack_ns,0.010084
+stc_slice,power_mw,342.132
+stc_slice,setup_slack_ns,0.006873
 stc_slice,synth_cells,9823
 stc_slice,timed_endpoints,15222
-stc_slice,wire_length_um,349540
+stc_slice,wire_length_um,348913.3
 stc_slice_eco,bench_cycles_per_block,296
 stc_slice_eco,cell_area_um2,2001.3
 stc_slice_eco,core_area_um2,102838
