@@ -75,7 +75,7 @@ $(BUILD)/routed.odb: $(BUILD)/grt.odb $(SDC) flow/detail_route.tcl
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BUILD)/logs/detail_route.log
 
 # Hold and slew repair on the extracted routed wires, routed again
-$(BUILD)/final.odb: $(BUILD)/routed.odb $(SDC) flow/eco_timing.tcl
+$(BUILD)/final.odb: $(BUILD)/routed.odb $(SDC) flow/eco_timing.tcl flow/route_changes.tcl
 	$(OPENROAD) flow/eco_timing.tcl 2>&1 | tee $(BUILD)/logs/eco_timing.log
 
 endif

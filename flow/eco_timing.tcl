@@ -1,5 +1,6 @@
 # Timing repair on the routed database
 source flow/open.tcl
+source flow/route_changes.tcl
 read_db $build/routed.odb
 source $rc_script
 set_dont_use $dont_use_cells
@@ -129,51 +130,6 @@ if {$eco_repair} {
             dict set changed $name 1
         }
     }
-    # Take them off the nets of every cell beside a changed one as well. The
-    # detailed router found no access point on an untouched flop's scan
-    # enable once hold buffers stood next to it (DRT-1231 on the slice).
-    set site_rows {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $cells_before $name] &&
-            [dict get $cells_before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-            continue
-        }
-        set box [$inst getBBox]
-        dict lappend site_rows [$box yMin] [list [$box xMin] [$box xMax]]
-    }
-    set margin 600
-    set neighbours 0
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
-            continue
-        }
-        set box [$inst getBBox]
-        set beside 0
-        foreach y [list [expr {[$box yMin] - 270}] [$box yMin] [expr {[$box yMin] + 270}]] {
-            if {![dict exists $site_rows $y]} {
-                continue
-            }
-            foreach span [dict get $site_rows $y] {
-                if {[$box xMax] + $margin >= [lindex $span 0] && [$box xMin] - $margin <= [lindex $span 1]} {
-                    set beside 1
-                    break
-                }
-            }
-        }
-        if {!$beside} {
-            continue
-        }
-        incr neighbours
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
-                dict set changed [$net getName] 1
-            }
-        }
-    }
-    puts "eco_timing: $neighbours cells beside the changes"
-
     foreach name [dict keys $changed] {
         set net [$block findNet $name]
         if {[$net getWire] ne "NULL"} {
@@ -200,17 +156,7 @@ if {$eco_repair} {
     if {[info exists detail_route_end_iteration]} {
         lappend route_options -droute_end_iter $detail_route_end_iteration
     }
-    # Route every net again on its guides where the router still finds a pin
-    # without an access point
-    if {[catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 {*}$route_options} message]} {
-        puts "eco_timing: detailed route stopped ($message), routing every net again"
-        foreach net [$block getNets] {
-            if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-        detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 {*}$route_options
-    }
+    route_changes $block $reports/eco_drc.rpt $route_options
     puts "eco_timing: routed after [expr {[clock seconds] - $started}] s"
 
     # Fill and connect the supplies again

@@ -63,9 +63,10 @@ connections (``eco/patch.tsv``).
 ``route.tcl`` routes those nets in detail, fills the rows, writes
 ``final.odb``, ``final.def``, ``final.v`` and ``final.spef``, and reports the
 worst setup and hold slack at each corner. When the router stops with
-DRT-1231 (a pin without an access point), the wires of the nets that the
-message names are removed as well, and the route is run again, at most three
-times.
+DRT-1231 (a pin without an access point), the wires of every net whose
+guides come within 1 um of that pin's cell are removed as well, and the
+route is run again, at most three times (``flow/route_changes.tcl``, which
+the routed repair of the base revision also uses).
 
 ``hold.tcl`` then repairs hold on the routed ECO from its own extraction.
 A new register's scan link can reach a flop on a clock leaf about 35 ps

@@ -64,7 +64,7 @@ else
 
 # Patch, place and route the ECO in the routed base database
 $(ECO_BUILD)/final.odb: $(ECO_BASE)/final.odb $(ECO_BUILD)/eco/patch.tsv constraints/$(LEVEL).sdc \
-		flow/eco/apply.tcl flow/eco/route.tcl flow/eco/hold.tcl
+		flow/eco/apply.tcl flow/eco/route.tcl flow/eco/hold.tcl flow/route_changes.tcl
 	@mkdir -p $(ECO_BUILD)/reports $(ECO_BUILD)/logs
 	ECO_BASE_DB=$(ECO_BASE)/final.odb ECO_PATCH=$(ECO_BUILD)/eco/patch.tsv BUILD_DIR=$(ECO_BUILD) \
 		openroad -no_init -no_splash -exit flow/eco/apply.tcl 2>&1 | tee $(ECO_BUILD)/logs/eco_apply.log

@@ -1,5 +1,6 @@
 # ECO hold repair on the routed ECO database
 source flow/open.tcl
+source flow/route_changes.tcl
 
 set eco_threads 4
 if {[info exists ::env(ECO_THREADS)]} {
@@ -69,40 +70,7 @@ foreach inst $added {
     }
 }
 global_route -end_incremental
-# Where the router finds a pin without an access point (DRT-1231), take
-# the wires off that pin's net as well and route again. The error carries
-# only its code, so the pin is read from the router's messages.
-for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $reports/eco_hold_drc.rpt -verbose 1} message]
-    set text [utl::teeStringEnd]
-    if {!$failed} {
-        break
-    }
-    puts "eco: detailed route stopped: $message"
-    set nets {}
-    foreach {line pin_name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-        if {[regexp {^(.*)/([^/]+)$} $pin_name -> inst_name pin] && [$block findInst $inst_name] ne "NULL"} {
-            set iterm [[$block findInst $inst_name] findITerm $pin]
-            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-                dict set nets [[$iterm getNet] getName] 1
-            }
-        }
-    }
-    if {$attempt >= 3 || [dict size $nets] == 0} {
-        puts "eco: ERROR detailed route failed"
-        exit 1
-    }
-    foreach name [dict keys $nets] {
-        set net [$block findNet $name]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    puts "eco: wires of [dict size $nets] more nets taken off: [dict keys $nets]"
-    global_route -start_incremental
-    global_route -end_incremental
-}
+route_changes $block $reports/eco_hold_drc.rpt {}
 puts "eco: hold buffers routed after [expr {[clock seconds] - $started}] s"
 
 # Fill, write and report again

@@ -1,5 +1,6 @@
 # ECO detailed routing, fill and final database
 source flow/open.tcl
+source flow/route_changes.tcl
 
 # The router's result depends on the thread count, so the ECO runs at a
 # fixed count (4 unless ECO_THREADS is set) to repeat exactly
@@ -15,46 +16,12 @@ set block [ord::get_db_block]
 set reports $build/reports
 set started [clock seconds]
 
-# Route the nets without wires. A pin without an access point (DRT-1231)
-# has stopped such a run on nets that the ECO did not touch, so their
-# wires are taken off too and the route is run again.
+# Route the nets without wires
 set route_options {}
 if {[info exists detail_route_end_iteration]} {
     lappend route_options -droute_end_iter $detail_route_end_iteration
 }
-for {set attempt 1} {1} {incr attempt} {
-    # Keep the router's messages, because the error itself carries only its
-    # code and the pin is named in the message before it
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 1 -verbose 1 {*}$route_options} message]
-    set text [utl::teeStringEnd]
-    if {!$failed} {
-        break
-    }
-    puts "eco: detailed route stopped: $message"
-    set nets {}
-    foreach {line pin_name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-        if {[regexp {^(.*)/([^/]+)$} $pin_name -> inst_name pin] && [$block findInst $inst_name] ne "NULL"} {
-            set iterm [[$block findInst $inst_name] findITerm $pin]
-            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-                dict set nets [[$iterm getNet] getName] 1
-            }
-        }
-    }
-    if {$attempt >= 3 || [dict size $nets] == 0 || ![string match *DRT-1231* $message]} {
-        puts "eco: ERROR detailed route failed"
-        exit 1
-    }
-    foreach name [dict keys $nets] {
-        set net [$block findNet $name]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    puts "eco: wires of [dict size $nets] more nets taken off: [dict keys $nets]"
-    global_route -start_incremental
-    global_route -end_incremental
-}
+route_changes $block $reports/eco_drc.rpt $route_options
 puts "eco: routed after [expr {[clock seconds] - $started}] s"
 
 # Fill and connect the supplies again

@@ -96,11 +96,11 @@ set scan_regroup_by_leaf 1
 
 # Routing
 set global_route_hold_repair 1
-# Slew and hold repair on the routed wires, timed from routing's SPEF. Its
-# reroute stuck at 7 router violations on partition-route-4 and at 272 on
-# the routed partition of release-run-2, so the final database is the
-# routed one.
-set eco_repair 0
+# Slew and hold repair on the routed wires, timed from routing's SPEF.
+# The routed partition of release-run-2 missed hold by 7.6 ps at FF on
+# one leaf's registers, which stand 40 um from their branch buffer, and
+# its routed clock came 11 ps later than global route had estimated.
+set eco_repair 1
 set eco_hold_margin 3.0
 # Paths within 5 ps of setup on the routed database take SLVT twins
 set eco_vt_swap_margin 5.0

@@ -1,0 +1,68 @@
+# Detailed routing of a changed routed database
+
+# Route the database, and where the router stops on a pin without an
+# access point (DRT-1231), take off the wires of every net whose guides
+# come within a micron of that pin's cell, then route again. The pin's own
+# net alone was not enough: the same untouched scan enable stopped every
+# rerouted partition, and only a route with no wires at all passed it. The
+# router names the pin only in the message ahead of the error, so its
+# output is kept. Clock nets are kept on the first retry, so that the tree
+# keeps its wires wherever that serves.
+proc route_changes {block drc_report options} {
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $drc_report -drc_report_iter_step 1 -verbose 1 {*}$options} message]
+        set text [utl::teeStringEnd]
+        if {!$failed} {
+            puts "route: routed in attempt $attempt"
+            return $attempt
+        }
+        puts "route: detailed route stopped: $message"
+
+        # Find the cells of the pins without access
+        set cells {}
+        foreach {line pin_name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+            if {[regexp {^(.*)/([^/]+)$} $pin_name -> inst_name pin]} {
+                set inst [$block findInst $inst_name]
+                if {$inst ne "NULL"} {
+                    lappend cells $inst
+                }
+            }
+        }
+        if {$attempt >= 3 || [llength $cells] == 0} {
+            error "route: detailed route failed in attempt $attempt ($message)"
+        }
+
+        # Take off the wires of the nets around them
+        set margin 1000
+        set taken 0
+        foreach net [$block getNets] {
+            if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+                continue
+            }
+            if {$attempt == 1 && [$net getSigType] eq "CLOCK"} {
+                continue
+            }
+            set near 0
+            foreach guide [$net getGuides] {
+                set box [$guide getBox]
+                foreach inst $cells {
+                    set cell [$inst getBBox]
+                    if {[$box xMax] >= [$cell xMin] - $margin && [$box xMin] <= [$cell xMax] + $margin &&
+                        [$box yMax] >= [$cell yMin] - $margin && [$box yMin] <= [$cell yMax] + $margin} {
+                        set near 1
+                        break
+                    }
+                }
+                if {$near} {
+                    break
+                }
+            }
+            if {$near} {
+                odb::dbWire_destroy [$net getWire]
+                incr taken
+            }
+        }
+        puts "route: wires of $taken nets around [llength $cells] cells taken off: [lmap inst $cells {$inst getName}]"
+    }
+}
