@@ -8,14 +8,45 @@
 # router names the pin only in the message ahead of the error, so its
 # output is kept. Clock nets are kept on the first retry, so that the tree
 # keeps its wires wherever that serves.
+#
+# The tree's non-default rules are taken off first. The router judged its
+# own clock wires at the buffer pins against the rails with their doubled
+# spacing once it read them back, and the routed repair of release-run-2's
+# partition stuck at 73 violations, 61 of them such spacings on M1 and M2.
+#
+# Where violations remain, the wires of the nets that they name are taken
+# off and the route is run again, up to twice.
 proc route_changes {block drc_report options} {
+    set rules 0
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+            incr rules
+        }
+    }
+    puts "route: non-default rules taken off $rules nets"
+    set cleanups 0
+    set stops 0
     for {set attempt 1} {1} {incr attempt} {
+        file delete $drc_report
         utl::teeStringBegin
         set failed [catch {detailed_route -output_drc $drc_report -drc_report_iter_step 1 -verbose 1 {*}$options} message]
         set text [utl::teeStringEnd]
         if {!$failed} {
-            puts "route: routed in attempt $attempt"
-            return $attempt
+            set nets [route_violation_nets $drc_report]
+            if {[llength $nets] == 0 || $cleanups >= 2} {
+                puts "route: routed in attempt $attempt, [llength $nets] nets with violations left"
+                return $attempt
+            }
+            incr cleanups
+            foreach name $nets {
+                set net [$block findNet $name]
+                if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+            }
+            puts "route: wires of [llength $nets] nets with violations taken off: $nets"
+            continue
         }
         puts "route: detailed route stopped: $message"
 
@@ -29,7 +60,8 @@ proc route_changes {block drc_report options} {
                 }
             }
         }
-        if {$attempt >= 3 || [llength $cells] == 0} {
+        incr stops
+        if {$stops >= 3 || [llength $cells] == 0} {
             error "route: detailed route failed in attempt $attempt ($message)"
         }
 
@@ -65,4 +97,22 @@ proc route_changes {block drc_report options} {
         }
         puts "route: wires of $taken nets around [llength $cells] cells taken off: [lmap inst $cells {$inst getName}]"
     }
+}
+
+# Name the signal nets in the violations of a router report
+proc route_violation_nets {report} {
+    if {![file exists $report]} {
+        puts "route: no violation report written"
+        return {}
+    }
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    set nets {}
+    foreach {line name} [regexp -all -inline {net:(\S+)} $text] {
+        if {$name ni {VDD VSS} && $name ni $nets} {
+            lappend nets $name
+        }
+    }
+    return $nets
 }
