@@ -15,7 +15,11 @@
 # partition stuck at 73 violations, 61 of them such spacings on M1 and M2.
 #
 # Where violations remain, the wires of the nets that they name are taken
-# off and the route is run again, up to twice.
+# off and the route is run again, up to twice. Their guides are widened by
+# a GCell on every side and copied to the layers above and below, because
+# rerouting on the same guides gave the same shorts: a new hold buffer's
+# net was led down one GCell column of M3 in a pin gap whose tracks were
+# all taken.
 proc route_changes {block drc_report options} {
     set rules 0
     foreach net [$block getNets] {
@@ -43,9 +47,10 @@ proc route_changes {block drc_report options} {
                 set net [$block findNet $name]
                 if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
                     odb::dbWire_destroy [$net getWire]
+                    route_widen_guides $block $net
                 }
             }
-            puts "route: wires of [llength $nets] nets with violations taken off: $nets"
+            puts "route: wires of [llength $nets] nets with violations taken off and their guides widened: $nets"
             continue
         }
         puts "route: detailed route stopped: $message"
@@ -115,4 +120,37 @@ proc route_violation_nets {report} {
         }
     }
     return $nets
+}
+
+# Widen a net's guides by a GCell on every side and copy them to the
+# routing layers above and below
+proc route_widen_guides {block net} {
+    global min_routing_layer max_routing_layer
+    set tech [[ord::get_db] getTech]
+    set lowest [[$tech findLayer $min_routing_layer] getRoutingLevel]
+    set highest [[$tech findLayer $max_routing_layer] getRoutingLevel]
+    set die [$block getDieArea]
+    set boxes {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        set step [expr {[$box yMax] - [$box yMin]}]
+        if {[$box xMax] - [$box xMin] < $step} {
+            set step [expr {[$box xMax] - [$box xMin]}]
+        }
+        set level [[$guide getLayer] getRoutingLevel]
+        lappend boxes [list $level \
+            [expr {max([$die xMin], [$box xMin] - $step)}] [expr {max([$die yMin], [$box yMin] - $step)}] \
+            [expr {min([$die xMax], [$box xMax] + $step)}] [expr {min([$die yMax], [$box yMax] + $step)}]]
+        odb::dbGuide_destroy $guide
+    }
+    foreach box $boxes {
+        lassign $box level x0 y0 x1 y1
+        foreach layer_level [list [expr {$level - 1}] $level [expr {$level + 1}]] {
+            if {$layer_level != $level && ($layer_level < $lowest || $layer_level > $highest)} {
+                continue
+            }
+            set layer [$tech findRoutingLayer $layer_level]
+            odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+        }
+    }
 }
