@@ -14,12 +14,12 @@
 # spacing once it read them back, and the routed repair of release-run-2's
 # partition stuck at 73 violations, 61 of them such spacings on M1 and M2.
 #
-# Where violations remain, the wires of the nets that they name, and of
-# the signal nets beside them, are taken off and the route is run again, up
-# to twice. The named nets' guides are widened by a GCell on every side and
-# copied to the layers above and below. Rerouting the named nets alone gave
-# the same shorts, even on wider guides: a new hold buffer's net ran down
-# one M3 track of a pin gap over three other nets' wires.
+# Where violations remain, the wires of the nets that they name are taken
+# off and the route is run again, up to twice. Their guides are widened by
+# a GCell on every side and copied to the layers above and below, because
+# rerouting on the same guides gave the same shorts: a new hold buffer's
+# net was led down one GCell column of M3 in a pin gap whose tracks were
+# all taken.
 proc route_changes {block drc_report options} {
     set rules 0
     foreach net [$block getNets] {
@@ -50,8 +50,7 @@ proc route_changes {block drc_report options} {
                     route_widen_guides $block $net
                 }
             }
-            set taken [route_take_off_near $block [route_violation_boxes $drc_report] 0]
-            puts "route: wires of [llength $nets] nets with violations and of $taken nets beside them taken off, guides of the first widened: $nets"
+            puts "route: wires of [llength $nets] nets with violations taken off and their guides widened: $nets"
             continue
         }
         puts "route: detailed route stopped: $message"
@@ -72,12 +71,35 @@ proc route_changes {block drc_report options} {
         }
 
         # Take off the wires of the nets around them
-        set boxes {}
-        foreach inst $cells {
-            set cell [$inst getBBox]
-            lappend boxes [list [$cell xMin] [$cell yMin] [$cell xMax] [$cell yMax]]
+        set margin 1000
+        set taken 0
+        foreach net [$block getNets] {
+            if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+                continue
+            }
+            if {$attempt == 1 && [$net getSigType] eq "CLOCK"} {
+                continue
+            }
+            set near 0
+            foreach guide [$net getGuides] {
+                set box [$guide getBox]
+                foreach inst $cells {
+                    set cell [$inst getBBox]
+                    if {[$box xMax] >= [$cell xMin] - $margin && [$box xMin] <= [$cell xMax] + $margin &&
+                        [$box yMax] >= [$cell yMin] - $margin && [$box yMin] <= [$cell yMax] + $margin} {
+                        set near 1
+                        break
+                    }
+                }
+                if {$near} {
+                    break
+                }
+            }
+            if {$near} {
+                odb::dbWire_destroy [$net getWire]
+                incr taken
+            }
         }
-        set taken [route_take_off_near $block $boxes [expr {$stops > 1}]]
         puts "route: wires of $taken nets around [llength $cells] cells taken off: [lmap inst $cells {$inst getName}]"
     }
 }
@@ -131,55 +153,4 @@ proc route_widen_guides {block net} {
             odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
         }
     }
-}
-
-# Read the boxes of the violations in a router report
-proc route_violation_boxes {report} {
-    set boxes {}
-    if {![file exists $report]} {
-        return $boxes
-    }
-    set channel [open $report]
-    set text [read $channel]
-    close $channel
-    set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
-    foreach {line x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
-        lappend boxes [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
-    }
-    return $boxes
-}
-
-# Take off the wires of the signal nets whose guides come within a micron
-# of any box, clock nets too where asked, and count them
-proc route_take_off_near {block boxes with_clocks} {
-    set margin [expr {[[[ord::get_db] getTech] getDbUnitsPerMicron]}]
-    set taken 0
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-            continue
-        }
-        if {!$with_clocks && [$net getSigType] eq "CLOCK"} {
-            continue
-        }
-        set near 0
-        foreach guide [$net getGuides] {
-            set box [$guide getBox]
-            foreach area $boxes {
-                lassign $area x0 y0 x1 y1
-                if {[$box xMax] >= $x0 - $margin && [$box xMin] <= $x1 + $margin &&
-                    [$box yMax] >= $y0 - $margin && [$box yMin] <= $y1 + $margin} {
-                    set near 1
-                    break
-                }
-            }
-            if {$near} {
-                break
-            }
-        }
-        if {$near} {
-            odb::dbWire_destroy [$net getWire]
-            incr taken
-        }
-    }
-    return $taken
 }
