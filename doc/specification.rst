@@ -411,6 +411,13 @@ beside that buffer's leaves, is moved to the nearest of those leaves, since it
 would otherwise come a level early. The SRAM clock pins hang on the register
 tree, each by a buffer beside the nearest leaf.
 
+Hold is repaired at global route with 5 ps in hand, and once more on the
+routed partition from its own extraction, with 3 ps in hand. The second
+repair is needed because a leaf whose branch buffer stands 40 um away is
+clocked about 11 ps later once routed than global route estimates. It adds
+about 30 buffers, and the changed nets are routed again with every other
+wire kept.
+
 Each reset is synchronized in its own domain for both assertion and release
 by a ``stc_reset_sync`` of two registers. The synchronized level resets the
 logic of that domain synchronously and also gates the ready or valid output of

@@ -1629,7 +1629,8 @@ module stc_slice_tb;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
-    note($sformatf("%0d clk cycles", clk_cycle));
+    note($sformatf("%0d clk cycles, partition outputs held low through %0d partition resets", clk_cycle,
+                   protocol.partition_windows));
     if (!failed)
       $display("BENCH PASS");
     $finish;
