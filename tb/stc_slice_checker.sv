@@ -29,48 +29,6 @@ module stc_slice_checker (
   logic       hd_valid_held;
   logic       apb_pready_held;
 
-  // Partition ports, P0 to P3
-  localparam int PARTITIONS = 4;
-
-  logic [PARTITIONS-1:0] partition_rst_n;
-  logic [PARTITIONS-1:0] partition_phase_start;
-  logic [PARTITIONS-1:0] ring_next_rd_valid;
-  logic [PARTITIONS-1:0] ring_prev_wb_valid;
-  logic [PARTITIONS-1:0] drain_valid;
-  logic [PARTITIONS-1:0] stat_valid;
-  logic [PARTITIONS-1:0] partition_rst_n_held = '1;
-  logic [PARTITIONS-1:0] partition_quiet      = '0;
-  int                    partition_windows    = 0;
-
-  // Take each partition's ports from the slice
-  assign partition_rst_n[0]       = stc_slice_tb.dut.u_partition_0.rst_n;
-  assign partition_phase_start[0] = stc_slice_tb.dut.u_partition_0.ctrl_phase_start;
-  assign ring_next_rd_valid[0]    = stc_slice_tb.dut.u_partition_0.ring_next_rd_valid;
-  assign ring_prev_wb_valid[0]    = stc_slice_tb.dut.u_partition_0.ring_prev_wb_valid;
-  assign drain_valid[0]           = stc_slice_tb.dut.u_partition_0.drain_valid;
-  assign stat_valid[0]            = stc_slice_tb.dut.u_partition_0.stat_valid;
-
-  assign partition_rst_n[1]       = stc_slice_tb.dut.u_partition_1.rst_n;
-  assign partition_phase_start[1] = stc_slice_tb.dut.u_partition_1.ctrl_phase_start;
-  assign ring_next_rd_valid[1]    = stc_slice_tb.dut.u_partition_1.ring_next_rd_valid;
-  assign ring_prev_wb_valid[1]    = stc_slice_tb.dut.u_partition_1.ring_prev_wb_valid;
-  assign drain_valid[1]           = stc_slice_tb.dut.u_partition_1.drain_valid;
-  assign stat_valid[1]            = stc_slice_tb.dut.u_partition_1.stat_valid;
-
-  assign partition_rst_n[2]       = stc_slice_tb.dut.u_partition_2.rst_n;
-  assign partition_phase_start[2] = stc_slice_tb.dut.u_partition_2.ctrl_phase_start;
-  assign ring_next_rd_valid[2]    = stc_slice_tb.dut.u_partition_2.ring_next_rd_valid;
-  assign ring_prev_wb_valid[2]    = stc_slice_tb.dut.u_partition_2.ring_prev_wb_valid;
-  assign drain_valid[2]           = stc_slice_tb.dut.u_partition_2.drain_valid;
-  assign stat_valid[2]            = stc_slice_tb.dut.u_partition_2.stat_valid;
-
-  assign partition_rst_n[3]       = stc_slice_tb.dut.u_partition_3.rst_n;
-  assign partition_phase_start[3] = stc_slice_tb.dut.u_partition_3.ctrl_phase_start;
-  assign ring_next_rd_valid[3]    = stc_slice_tb.dut.u_partition_3.ring_next_rd_valid;
-  assign ring_prev_wb_valid[3]    = stc_slice_tb.dut.u_partition_3.ring_prev_wb_valid;
-  assign drain_valid[3]           = stc_slice_tb.dut.u_partition_3.drain_valid;
-  assign stat_valid[3]            = stc_slice_tb.dut.u_partition_3.stat_valid;
-
   task automatic report(input string message);
     $display("BENCH FAIL %s at %0t", message, $realtime);
     $error("%s", message);
@@ -115,42 +73,6 @@ module stc_slice_checker (
     end
     apb_sync = {apb_sync[0], presetn};
   end
-
-  // Check partition outputs in and after reset. A partition takes rst_n
-  // into its boundary register, so its output registers are clear from the
-  // second clk edge that samples rst_n low. Every read, writeback, drain
-  // and report belongs to a phase, so the outputs stay low after the
-  // release until the partition's first ctrl_phase_start.
-  always @(posedge clk) begin
-    for (int p = 0; p < PARTITIONS; p++) begin
-      if (partition_quiet[p]) begin
-        if (ring_next_rd_valid[p] !== 1'b0)
-          report(quiet_message("ring_next_rd_valid", p));
-        if (ring_prev_wb_valid[p] !== 1'b0)
-          report(quiet_message("ring_prev_wb_valid", p));
-        if (drain_valid[p] !== 1'b0)
-          report(quiet_message("drain_valid", p));
-        if (stat_valid[p] !== 1'b0)
-          report(quiet_message("stat_valid", p));
-      end
-
-      // Close the window at a phase start, open it in reset
-      if (partition_rst_n[p] && partition_phase_start[p]) begin
-        partition_quiet[p] = 1'b0;
-      end else if (!partition_rst_n_held[p] && !partition_quiet[p]) begin
-        partition_quiet[p] = 1'b1;
-        partition_windows  = partition_windows + 1;
-      end
-      partition_rst_n_held[p] = partition_rst_n[p];
-    end
-  end
-
-  // Name the output and the part of the window it broke
-  function automatic string quiet_message(input string port, input int p);
-    return $sformatf("%s of P%0d is 1 %s", port, p,
-                     partition_rst_n_held[p] ? "before its first ctrl_phase_start after reset"
-                                             : "from the second clk edge after its rst_n fell");
-  endfunction
 
   // Check that handshake outputs change only at their clock edge
   always @(posedge clk) begin

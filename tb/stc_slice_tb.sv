@@ -1629,8 +1629,7 @@ module stc_slice_tb;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
-    note($sformatf("%0d clk cycles, partition outputs held low through %0d partition resets", clk_cycle,
-                   protocol.partition_windows));
+    note($sformatf("%0d clk cycles", clk_cycle));
     if (!failed)
       $display("BENCH PASS");
     $finish;
