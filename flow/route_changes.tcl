@@ -15,7 +15,9 @@
 # partition stuck at 73 violations, 61 of them such spacings on M1 and M2.
 #
 # Where violations remain, the wires of the nets that they name are taken
-# off and the route is run again, up to twice. Their guides are widened by
+# off and the route is run again, up to twice unless the level sets
+# route_cleanups. A level that sets route_stop_reroute_all routes every net
+# again after a stop. Their guides are widened by
 # a GCell on every side and copied to the layers above and below, because
 # rerouting on the same guides gave the same shorts: a new hold buffer's
 # net was led down one GCell column of M3 in a pin gap whose tracks were
@@ -30,6 +32,10 @@ proc route_changes {block drc_report options} {
     }
     puts "route: non-default rules taken off $rules nets"
     set cleanups 0
+    set cleanup_limit 2
+    if {[info exists ::route_cleanups]} {
+        set cleanup_limit $::route_cleanups
+    }
     set stops 0
     for {set attempt 1} {1} {incr attempt} {
         file delete $drc_report
@@ -38,7 +44,7 @@ proc route_changes {block drc_report options} {
         set text [utl::teeStringEnd]
         if {!$failed} {
             set nets [route_violation_nets $drc_report]
-            if {[llength $nets] == 0 || $cleanups >= 2} {
+            if {[llength $nets] == 0 || $cleanups >= $cleanup_limit} {
                 puts "route: routed in attempt $attempt, [llength $nets] nets with violations left"
                 return $attempt
             }
@@ -68,6 +74,19 @@ proc route_changes {block drc_report options} {
         incr stops
         if {$stops >= 3 || [llength $cells] == 0} {
             error "route: detailed route failed in attempt $attempt ($message)"
+        }
+
+        # Route every net again where the level asks for it
+        if {[info exists ::route_stop_reroute_all] && $::route_stop_reroute_all} {
+            set taken 0
+            foreach net [$block getNets] {
+                if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                    incr taken
+                }
+            }
+            puts "route: wires of every net ($taken) taken off after a stop on [lmap inst $cells {$inst getName}]"
+            continue
         }
 
         # Take off the wires of the nets around them

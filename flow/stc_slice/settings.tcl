@@ -137,6 +137,14 @@ set global_route_hold_repair 1
 # partitions, both after routing.
 set eco_repair 1
 set eco_hold_margin 3.0
+# After a stop on a pin without access, the top routes every net again.
+# Taking off only the nets beside the pin left 649 violations on
+# release-run-3's top (467 shorts on the load bus and the partitions' pins,
+# stuck for 40 passes), where routing every net again had ended at 88 in
+# release-run-2, none of which sign-off found. Cleanup routes are left out,
+# since each takes a whole pass over the top.
+set route_stop_reroute_all 1
+set route_cleanups 0
 # M6 and M7 carry no cell pins, so they keep less in reserve. M6 keeps
 # none, because over a partition the global router already counts only 4 of
 # its 9 tracks a GCell, and a 10% reserve took the wrap stages down to 3.
