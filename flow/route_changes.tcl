@@ -9,7 +9,8 @@
 # output is kept. Clock nets are kept on the first retry, so that the tree
 # keeps its wires wherever that serves.
 #
-# The tree's non-default rules are taken off first. The router judged its
+# The tree's non-default rules are taken off first, unless the level sets
+# route_keep_rules. The router judged its
 # own clock wires at the buffer pins against the rails with their doubled
 # spacing once it read them back, and the routed repair of release-run-2's
 # partition stuck at 73 violations, 61 of them such spacings on M1 and M2.
@@ -25,6 +26,9 @@
 proc route_changes {block drc_report options} {
     set rules 0
     foreach net [$block getNets] {
+        if {[info exists ::route_keep_rules] && $::route_keep_rules} {
+            break
+        }
         if {[$net getNonDefaultRule] ne "NULL"} {
             $net setNonDefaultRule NULL
             incr rules

@@ -145,6 +145,12 @@ set eco_hold_margin 3.0
 # since each takes a whole pass over the top.
 set route_stop_reroute_all 1
 set route_cleanups 0
+# The top keeps its tree's non-default rules. Without them its reroute
+# stuck at 649 violations, 467 of them shorts on M2, M4 and M6, and the
+# rerouted clock put an APB port register 81 ps after the mean
+# (release-run-3), where the same reroute with the rules ended at 88
+# violations and 43.1 ps of port skew (release-run-2).
+set route_keep_rules 1
 # M6 and M7 carry no cell pins, so they keep less in reserve. M6 keeps
 # none, because over a partition the global router already counts only 4 of
 # its 9 tracks a GCell, and a 10% reserve took the wrap stages down to 3.
