@@ -7,22 +7,21 @@
 # rerouted partition, and only a route with no wires at all passed it. The
 # router names the pin only in the message ahead of the error, so its
 # output is kept. Clock nets are kept on the first retry, so that the tree
-# keeps its wires wherever that serves.
+# keeps its wires wherever that serves. A level that sets
+# route_stop_reroute_all takes off the wires of every net instead.
 #
 # The tree's non-default rules are taken off first, unless the level sets
-# route_keep_rules. The router judged its
-# own clock wires at the buffer pins against the rails with their doubled
-# spacing once it read them back, and the routed repair of release-run-2's
-# partition stuck at 73 violations, 61 of them such spacings on M1 and M2.
+# route_keep_rules. The router judged its own clock wires at the buffer
+# pins against the rails with their doubled spacing once it read them back,
+# and the routed repair of release-run-2's partition stuck at 73
+# violations, 61 of them such spacings on M1 and M2.
 #
 # Where violations remain, the wires of the nets that they name are taken
 # off and the route is run again, up to twice unless the level sets
-# route_cleanups. A level that sets route_stop_reroute_all routes every net
-# again after a stop. Their guides are widened by
-# a GCell on every side and copied to the layers above and below, because
-# rerouting on the same guides gave the same shorts: a new hold buffer's
-# net was led down one GCell column of M3 in a pin gap whose tracks were
-# all taken.
+# route_cleanups. Their guides are widened by a GCell on every side and
+# copied to the layers above and below, because rerouting on the same
+# guides gave the same shorts: a new hold buffer's net was led down one
+# GCell column of M3 in a pin gap whose tracks were all taken.
 proc route_changes {block drc_report options} {
     set rules 0
     foreach net [$block getNets] {
