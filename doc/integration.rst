@@ -16,8 +16,8 @@ slice. A partition is 97.2 x 133.38 um. You integrate the slice as one hard
 block. The partition's views are handed off as well, because the slice's
 netlist and parasitics stop at the partition instances.
 
-The block is not signed off. Section Sign-off status says what is open, and
-you should read it before you use any figure below.
+The partition is signed off and the slice is not. Section Sign-off status
+says what is open, and you should read it before you use any figure below.
 
 Hand-off views
 --------------
@@ -245,12 +245,12 @@ The drop analysis runs at TT (0.7 V).
 =====================================  =====================  =======================
 figure                                 measured               run
 =====================================  =====================  =======================
-partition drop, worst rail             0.431% (3.02 mV),      ``release-run-2``
+partition drop, worst rail             0.431% (3.02 mV),      ``release-run-3``
                                        an estimate
-top drop, partitions included          0.81% (VSS), 0.73%     ``release-run-2``
-                                       (VDD), an estimate
-partition power at TT on the workload  75.7 mW                ``release-run-2``
-slice power                            342.1 mW               ``release-run-2``
+top drop, partitions included          0.81% at the worst     ``release-run-3``
+                                       rail, an estimate
+partition power at TT on the workload  75.7 mW                ``release-run-3``
+slice power                            342.0 mW               ``release-run-3``
 =====================================  =====================  =======================
 
 Scan and test modes
@@ -310,27 +310,25 @@ partition's views and GDS (``release-run-1``).
 Sign-off status
 ---------------
 
-Neither level is signed off. Only ``SIGNOFF PASS`` from the project's
-``signoff`` command signs off a level. In ``release-run-2``, a clean build
-of both levels, the partition passes every sign-off check but hold, and the
-slice passes every check of its own and fails ``levels`` because the
-partition fails. The ECO revision was not rebuilt to the end in that run,
-and its last sign-off (``release-run-1``, on the earlier partition) passed
-at the partition. ``signoff/pending`` lists these misses.
+Only ``SIGNOFF PASS`` from the project's ``signoff`` command signs off a
+level. In ``release-run-3``, a clean build of both levels and revisions,
+the partition and the ECO partition pass, and the slice fails two checks of
+its own. The ECO slice is the same top with the ECO partition's views and
+GDS. ``signoff/pending`` lists these misses.
 
 ==========================  ====================================================  ======================
 item                        finding                                               run
 ==========================  ====================================================  ======================
-partition hold              -7.64 ps at FF on six endpoints of one clock leaf      ``release-run-2``
-                            (``command_mode[1]`` into
-                            ``u_load_drain.bus_enabled``), which its branch
-                            buffer drives over 40 um
-slice levels                fails with the partition                              ``release-run-2``
-flat timing                 hold -7.6 ps at FF on the partition's paths above;    ``release-run-2``
-                            every partition hop meets setup and hold
-shift timing                partition hold -6.8 ps at FF on three scan paths to   ``release-run-2``
-                            the same leaf; the slice passes
-ECO revision                not signed off on the current partition               ``release-run-2``
+slice slew                  325.8 ps at ``place2047/A`` (limit 320 ps), the       ``release-run-3``
+                            buffer on P3's ``drain_data[7]``
+slice port skew             78.5 ps at SS (limit 44.4 ps) at                      ``release-run-3``
+                            ``u_apb_core.access_address[7]``, on a clock leaf
+                            of the APB core and the reset synchronizers
+ECO slice                   fails the same two checks on the same pins            ``release-run-3``
+flat timing                 FF hold -9.2 ps on P1's ``drain_data`` into the       ``release-run-3``
+                            top's ``drain_merged_data`` registers
+partition release bars      ``--release`` fails mutants: the slice bench alone    ``release-run-3``
+                            catches 13 of 20 partition control mutants (bar 14)
 ==========================  ====================================================  ======================
 
 The SRAM timing stays an estimate until slow and fast models exist.

@@ -40,6 +40,8 @@ release-run-1           stc_partition  8          routing    +1.2      0        
 release-run-1           stc_slice      8          routing    +9.3      0         +0.9   0         13,784 (top)  74,027
 release-run-2           stc_partition  8          routing    +7.2      0         -10.0  0         31,486        6,327
 release-run-2           stc_slice      8          routing    +5.7      0         +1.4   0         14,039 (top)  74,027
+release-run-3           stc_partition  8          routing    +7.1      0         +1.1   0         31,519        6,329
+release-run-3           stc_slice      8          routing    +28.0     0         +1.0   0         13,721 (top)  74,027
 ======================  =============  =========  =========  ========  ========  =====  ========  ============  ==========
 
 Area is the placed standard-cell and macro area of a partition, and the die
@@ -93,3 +95,8 @@ Records
   and the top passes every check of its own, while the partition misses
   hold by 7.64 ps at FF after three attempts, and the ECO revision stops
   in its router.
+* ``release-run-3.rst``: the routed partition's own hold repair, with a
+  reroute that passes a pin without access and keeps the wires of every
+  other net: ``SIGNOFF PASS`` at ``stc_partition`` and at the ECO
+  partition (42 cells added, 0 moved), while the top fails one pin's slew
+  and one clock leaf's port skew.
