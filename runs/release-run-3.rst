@@ -8,6 +8,14 @@ The clone started at commit d714445, and the partition's final stage ran at
 commit b16ffd0. It was run to close the partition's hold miss of
 ``release-run-2`` on the routed database.
 
+The top's routed repair ran at commit 83711da, and the clone ended at
+7613706. Those later commits change ``flow/route_changes.tcl`` only behind
+settings that the top alone sets, and ``flow/stc_slice/settings.tcl`` only
+in those settings, so the partition's final stage and the top's stages
+before its routed repair were not run again: their files were given back
+the dates of the databases built from them. A build from the last commit
+should take the same steps: this follows from the changes and was not run.
+
 Cause and fix
 -------------
 
