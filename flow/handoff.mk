@@ -105,3 +105,8 @@ $(foreach revision,base eco,$(foreach level,stc_partition stc_slice, \
 	$(eval $(call handoff_common,$(revision),$(level)))))
 $(foreach revision,base eco,$(eval $(call handoff_partition,$(revision))))
 $(foreach revision,base eco,$(eval $(call handoff_slice,$(revision))))
+
+# The ECO top is the base top with the ECO partition's views, so its wires
+# and parasitics are the base top's
+$(call handoff_source,eco,stc_slice)/final.spef: $(call handoff_source,base,stc_slice)/final.spef
+	cp $< $@
