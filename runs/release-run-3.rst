@@ -256,7 +256,14 @@ Flat timing reads the drain paths from P1 about 10 ps worse at FF than
 sign-off does on the partition's timing view (+1.24 ps at the top). The
 difference was not traced.
 
-Not done in this run: an attempt at the top's slew and port skew, the
-hand-off views (``make handoff``), and the second trial of the
-partition's cleanup route.
+``make handoff`` then built all four folders (both levels of both
+revisions, 566 MB), after one fix: the ECO top's SPEF had no rule, because
+the ECO top's build holds only a copy of the base top's database. It now
+takes the base top's SPEF (commit 519743c). The views rest on the databases
+above, so the slice's views carry its two misses, and every Liberty view
+is marked as an estimate in its manifest, because the SRAM models are
+typical only.
+
+Not done in this run: an attempt at the top's slew and port skew, and the
+second trial of the partition's cleanup route.
 
