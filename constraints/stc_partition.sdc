@@ -52,6 +52,12 @@ set_load 8.0 [all_outputs]
 # for 8 fF, the port buffer (BUFx2) reached 326 ps there in sign-off.
 set_load 40.0 [get_ports {ring_prev_wb_* ring_next_rd_*}]
 
+# The drain bus runs along the top's north band to the short arm. From
+# P3's pins the first repeater stood 122 um away (28 fF), and the BUFx2
+# port buffer sized for 8 fF left 325.8 ps at its input in the top's
+# sign-off (release-run-3).
+set_load 40.0 [get_ports {drain_*}]
+
 # Flow view only: repair splits nets above 40 loads. Nets of fanout 60
 # that met the slew limit at global route reached 375 ps once routed.
 if {$mode eq "flow"} {

@@ -43,6 +43,15 @@ output_ns = [-0.055, 0.6389]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 40
 
+# A drain output drives the top's drain bus along the north band, up to
+# 122 um to its first repeater, about 28 fF.
+[[timing.port]]
+name = "drain_*"
+input_ns = [0.045, 0.550]
+output_ns = [0.0, 0.5389]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 40
+
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]

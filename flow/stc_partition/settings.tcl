@@ -72,9 +72,10 @@ set min_routing_layer M2
 set max_routing_layer M5
 set min_clock_layer M4
 set slvt_share_limit 28
-# The ring outputs carry the wrap link's first stage, 40 fF in the
-# constraints, so their port buffers start as BUFx6f
-set large_load_ports {ring_prev_wb_* ring_next_rd_*}
+# The ring outputs carry the wrap link's first stage and the drain
+# outputs the top's drain bus, 40 fF each in the constraints, so their
+# port buffers start as BUFx6f
+set large_load_ports {ring_prev_wb_* ring_next_rd_* drain_*}
 set large_load_buffer BUFx6f_ASAP7_75t_L
 set thread_count 8
 
