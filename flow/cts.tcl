@@ -230,6 +230,131 @@ proc clock_leaves {root} {
     return $leaves
 }
 
+# Put a buffer in front of some loads of a net, at a given place, and
+# return it
+proc buffer_loads {net loads master name x y} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+# Give each child buffer that lies far from its branch buffer a branch
+# buffer of its own, driven from the branch's input. At the top, the leaf of
+# the APB and reset registers on the south edge hung 129 um below a branch
+# whose other loads stand in the short arm and the band. That wire made the
+# branch 77 fF, the leaf came 40 ps after its siblings, and the APB address
+# register missed the port skew limit by 34 ps (release-run-3).
+if {[info exists clock_split_distance]} {
+    set limit [expr {$clock_split_distance * [$block getDbUnitsPerMicron]}]
+    set split 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^clkbuf_[0-9]+_} [$inst getName]]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set branch_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set branch_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set far {}
+        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+            if {![$iterm isInputSignal] || ![string match clkbuf_* [[$iterm getInst] getName]]} {
+                continue
+            }
+            lassign [$iterm getAvgXY] found x y
+            if {abs($x - $branch_x) + abs($y - $branch_y) > $limit} {
+                lappend far $iterm
+            }
+        }
+        foreach iterm $far {
+            set name "clkbuf_split_$split"
+            buffer_loads [[$inst findITerm A] getNet] [list $iterm] [[$inst getMaster] getName] $name $branch_x $branch_y
+            puts "cts: [[$iterm getInst] getName] taken off [$inst getName] onto $name"
+            incr split
+        }
+    }
+    puts "cts: $split far children given branch buffers of their own"
+}
+
+# Mean slow-corner clock arrival over a list of pin names
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+
+# Delay the register leaves that come early, one buffer a step, until each
+# clock's leaves lie within a window below its latest leaf. The top's
+# branches reach their leaves over 2 to 129 um of wire, so its leaves
+# spread over 100 ps after the tree was built, and the port registers came
+# 62 ps either side of their mean (release-run-3). The SRAM buffers are
+# added below, so they follow their leaves.
+if {[info exists clock_leaf_window]} {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set leaves {}
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_leaf_* [$inst getName]]} {
+            continue
+        }
+        set pins {}
+        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[$iterm isInputSignal] && ([string match SDF* $master] || [string match DFF* $master])} {
+                lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+        if {[llength $pins] > 0} {
+            set clock [get_name [lindex [get_property [get_pins [lindex $pins 0]] clocks] 0]]
+            dict set leaves $inst [list $clock $pins]
+        }
+    }
+    # Keep the first latest leaf of each clock as the target, because a
+    # delayed leaf can end up to a buffer's delay above it
+    set latest {}
+    dict for {inst entry} $leaves {
+        lassign $entry clock pins
+        set arrival [mean_arrival $pins]
+        if {![dict exists $latest $clock] || $arrival > [dict get $latest $clock]} {
+            dict set latest $clock $arrival
+        }
+    }
+    set leaf_buffers 0
+    for {set step 0} {$step < 8} {incr step} {
+        set arrivals {}
+        dict for {inst entry} $leaves {
+            dict set arrivals $inst [mean_arrival [lindex $entry 1]]
+        }
+        set early 0
+        dict for {inst entry} $leaves {
+            set clock [lindex $entry 0]
+            if {[dict get $arrivals $inst] < [dict get $latest $clock] - $clock_leaf_window} {
+                set input [$inst findITerm A]
+                lassign [$input getAvgXY] found x y
+                buffer_loads [$input getNet] [list $input] $clock_delay_buffer clkbuf_leaf_delay_$leaf_buffers $x $y
+                incr leaf_buffers
+                incr early
+            }
+        }
+        puts "cts: step $step, target [join [lmap {clock arrival} $latest {format {%s %.1f ps} $clock $arrival}] {, }], $early leaves delayed"
+        if {$early == 0} {
+            break
+        }
+        estimate_parasitics -placement
+    }
+    puts "cts: $leaf_buffers delay buffers in front of early leaves"
+}
+
 # Give each SRAM a buffer of its own beside the nearest register leaf
 # buffer, driven from that buffer's input. The SRAM then sees the leaf's
 # latency without loading the leaf, whose registers would come late.
@@ -269,24 +394,6 @@ dict for {inst pins} $sram_clock_pins {
     incr sram_buffer
 }
 puts "cts: $sram_buffer SRAM clock buffers added beside the register leaves"
-
-# Put a buffer in front of some loads of a net, at a given place, and
-# return it
-proc buffer_loads {net loads master name x y} {
-    set block [ord::get_db_block]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set output [odb::dbNet_create $block ${name}_net]
-    $output setSigType CLOCK
-    foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $output
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-    $buffer setPlacementStatus PLACED
-    return $buffer
-}
 
 # Find the mean latency of the registers on one clock at the slow corner
 proc register_latency {clock} {
@@ -343,15 +450,6 @@ proc gated_registers {gate} {
         }
     }
     return $registers
-}
-
-# Mean slow-corner clock arrival over a list of pin names
-proc mean_arrival {pins} {
-    set total 0.0
-    foreach pin $pins {
-        set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
-    }
-    return [expr {$total / [llength $pins]}]
 }
 
 # Delay the gated branches that come early. The tree builder gives each

@@ -128,6 +128,15 @@ set block_masters {stc_partition}
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_cluster_diameter 40
 set clock_recentre_every_level 1
+# A child buffer more than 75 um from its branch gets a branch buffer of
+# its own. The branches of the top's four level-2 buffers reach 20 to 70 um,
+# and only the leaves on the south edge and at the band's east end lie
+# farther.
+set clock_split_distance 75
+# Early leaves are delayed until every leaf of a clock lies within 20 ps
+# below its latest, about one delay buffer (BUFx4, 23 ps at the slow
+# corner). The port skew limit is 44.4 ps either side of the mean.
+set clock_leaf_window 20
 set hold_margin 5.0
 
 # Routing
