@@ -99,7 +99,8 @@ input and output delay carries a ``-reference_pin`` on the clock pin of the
 register nearest the mean clock arrival, so you must read an SDC with the
 netlist of the same folder. Clocks are propagated, each input is driven by
 a BUFx4_ASAP7_75t_L and each output carries 8 fF, except the partition's
-ring outputs, which carry 40 fF for the wrap link's first stage.
+ring and drain outputs, which carry 40 fF for the wrap link's first stage
+and the drain bus.
 
 Pins and edges
 --------------

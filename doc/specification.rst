@@ -530,7 +530,10 @@ edge across the partition and up to 26 um along the channel to the first
 repeater, about 131 um of wire and 38 fF with the repeater's input, so the
 ring outputs are timed with 40 fF. Sized for 8 fF, the port buffer was a
 BUFx2, and sign-off found 326.2 ps at the first repeater (release-run-1)
-against the slew limit of 320 ps.
+against the slew limit of 320 ps. The drain outputs are timed with 40 fF for
+the same reason. The drain bus runs along the band to the short arm, and
+from P3's pins its first repeater stood 122 um away (28 fF), where the BUFx2
+left 325.8 ps (release-run-3). Both kinds start with a BUFx6f port buffer.
 
 Every input is launched by a register, in the top or in the neighbour
 partition. At FF that register's clock-to-output, through its inverter and
@@ -765,6 +768,20 @@ The partitions' clock pins lie on their south edges, where no row stands. The
 top's tree legalizes the feed buffers of the partitions before it balances
 them, because legalization after balancing took each feed about 50 um into a
 channel and left P0's clock pin 45 ps after P3's.
+
+The top's own registers stand in the short arm, along the band and, for the
+APB block and the reset synchronizers, on the south edge beside their pins.
+The tree builder gives them four branches of 14 to 24 leaves each, and a leaf
+can hang up to 129 um from its branch buffer. Two steps follow the builder. A
+leaf or branch more than 75 um from its branch buffer is driven by a buffer
+of its own beside that branch buffer, so that the long wire does not load the
+other leaves. Then every leaf that comes more than 20 ps before the latest
+leaf of its clock gets a delay buffer (BUFx4) in front, one at a time, until
+none does. The SRAM buffers are added after this, beside the delayed leaves.
+Without the two steps, release-run-3's port registers came up to 78.5 ps
+after their mean arrival in sign-off (limit 44.4 ps), and the drain bus
+registers 66 ps after the partitions' registers, which cost 9.2 ps of hold in
+flat timing.
 
 The figures below are from global routes of the top on the views of
 ``partition-route-4`` (150 to 180 ps of setup at the ring inputs), before and
