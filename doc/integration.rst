@@ -246,12 +246,12 @@ The drop analysis runs at TT (0.7 V).
 =====================================  =====================  =======================
 figure                                 measured               run
 =====================================  =====================  =======================
-partition drop, worst rail             0.431% (3.02 mV),      ``release-run-3``
+partition drop, worst rail             0.431% (3.02 mV),      ``release-run-4``
                                        an estimate
-top drop, partitions included          0.81% at the worst     ``release-run-3``
+top drop, partitions included          0.81% at the worst     ``release-run-4``
                                        rail, an estimate
-partition power at TT on the workload  75.7 mW                ``release-run-3``
-slice power                            342.0 mW               ``release-run-3``
+partition power at TT on the workload  75.6 mW                ``release-run-4``
+slice power                            341.8 mW               ``release-run-4``
 =====================================  =====================  =======================
 
 Scan and test modes
@@ -312,22 +312,19 @@ Sign-off status
 ---------------
 
 Only ``SIGNOFF PASS`` from the project's ``signoff`` command signs off a
-level. In ``release-run-3``, a clean build of both levels and revisions,
-the partition and the ECO partition pass, and the slice fails two checks of
-its own. The ECO slice is the same top with the ECO partition's views and
-GDS. ``signoff/pending`` lists these misses.
+level. In ``release-run-4``, a clean build of both levels and revisions,
+the partition and the ECO partition pass, flat timing passes, and the slice
+fails one check of its own. The ECO slice is the same top with the ECO
+partition's views and GDS. ``signoff/pending`` lists these misses. The
+hand-off folders were last built from ``release-run-3``.
 
 ==========================  ====================================================  ======================
 item                        finding                                               run
 ==========================  ====================================================  ======================
-slice slew                  325.8 ps at ``place2047/A`` (limit 320 ps), the       ``release-run-3``
-                            buffer on P3's ``drain_data[7]``
-slice port skew             78.5 ps at SS (limit 44.4 ps) at                      ``release-run-3``
-                            ``u_apb_core.access_address[7]``, on a clock leaf
-                            of the APB core and the reset synchronizers
-ECO slice                   fails the same two checks on the same pins            ``release-run-3``
-flat timing                 FF hold -9.2 ps on P1's ``drain_data`` into the       ``release-run-3``
-                            top's ``drain_merged_data`` registers
+slice slew                  337.9 ps at ``ring_wb_data_113_repeater_3/A`` (limit  ``release-run-4``
+                            320 ps), a wrap stage routed round P2 through the
+                            band on M2 and M3
+ECO slice                   fails the same check on the same pin                  ``release-run-4``
 partition release bars      ``--release`` fails mutants: the slice bench alone    ``release-run-3``
                             catches 13 of 20 partition control mutants (bar 14)
 ==========================  ====================================================  ======================

@@ -42,6 +42,8 @@ release-run-2           stc_partition  8          routing    +7.2      0        
 release-run-2           stc_slice      8          routing    +5.7      0         +1.4   0         14,039 (top)  74,027
 release-run-3           stc_partition  8          routing    +7.1      0         +1.1   0         31,519        6,329
 release-run-3           stc_slice      8          routing    +28.0     0         +1.0   0         13,721 (top)  74,027
+release-run-4           stc_partition  8          routing    +5.2      0         +2.6   0         31,588        6,339
+release-run-4           stc_slice      8          routing    +8.9      0         +2.5   0         13,888 (top)  74,027
 ======================  =============  =========  =========  ========  ========  =====  ========  ============  ==========
 
 Area is the placed standard-cell and macro area of a partition, and the die
@@ -100,3 +102,7 @@ Records
   other net: ``SIGNOFF PASS`` at ``stc_partition`` and at the ECO
   partition (42 cells added, 0 moved), while the top fails one pin's slew
   and one clock leaf's port skew.
+* ``release-run-4.rst``: drain port buffers sized for the drain bus and
+  the top's tree balanced leaf by leaf: port skew 78.5 to 18.5 ps, flat
+  timing passes, the top's reroute ends with no violation, and one wrap
+  stage routed through the band misses the slew limit (337.9 ps).
