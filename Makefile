@@ -64,7 +64,7 @@ $(BUILD)/cts.odb: $(BUILD)/placed.odb $(SDC) flow/cts.tcl
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/cts.log
 
 # Global routing and repair on its parasitics
-$(BUILD)/grt.odb: $(BUILD)/cts.odb $(SDC) flow/global_route.tcl
+$(BUILD)/grt.odb: $(BUILD)/cts.odb $(SDC) flow/global_route.tcl $(wildcard flow/$(LEVEL)/wrap_guides.tcl)
 	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(BUILD)/logs/global_route.log
 
 # The ECO stage writes the ECO revision's final database itself

@@ -79,4 +79,10 @@ report_design_area
 puts [format "global_route: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
     [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
 
+# Give the wrap link's stages planned guides on M6 and M7, where the level
+# has a wrap link
+if {[file exists flow/$level/wrap_guides.tcl]} {
+    source flow/$level/wrap_guides.tcl
+}
+
 write_db $build/grt.odb

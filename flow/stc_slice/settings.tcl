@@ -168,3 +168,13 @@ set layer_adjustments {M2 0.2 M3 0.2 M4 0.2 M5 0.2 M6 0.0 M7 0.1}
 # stand
 set wrap_zone_adjustments {M2 0.9 M3 0.9 M4 0.5 M5 0.5}
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# Wrap link guides (flow/stc_slice/wrap_guides.tcl): the share of a
+# GCell's free M6 or M7 tracks that wrap trunks and jogs may take, the
+# rows a trunk may move from its repeater's row, the columns that a pin
+# end's jog may stand from the pin, and the rows that an M5 jog may span
+# where an M6 strap covers an end's row
+set wrap_guide_share 0.9
+set wrap_guide_row_reach 60
+set wrap_guide_jog_reach 60
+set wrap_guide_m5_reach 3
