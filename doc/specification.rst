@@ -764,6 +764,35 @@ A box ends with the channel's rows. A box that reaches over a partition
 reduces edges whose capacity the partition's obstruction has already taken,
 and the capacity then wraps round to 65,535 tracks (GRT-0113).
 
+Even so, the global router still took about one wrap stage in five up a
+channel on M2 and M3 to the north band and back. On release-run-4's global
+route 155 of the 780 stages between repeaters, and 214 of all 1,040 stages,
+had more than 20 um of M2 and M3 (up to 180 um), and one of them reached
+337.9 ps of slew at the next repeater in sign-off (limit 320 ps). The wrap
+nets are kept out of repair, so the routed repair cannot mend such a stage.
+The global route stage therefore ends by giving every wrap stage planned
+guides in place of the router's (``flow/stc_slice/wrap_guides.tcl``): a via
+stack at each end up to M6, an M6 trunk across the partition in one GCell
+row, and M7 jogs where the trunk's row differs from an end's row. Where an M6
+supply strap covers an end's row, the end first moves up to three rows on M5.
+At a partition pin the jog stands over the partition, in the first column
+from the pin with free M7, because the channels have too few M7 tracks
+between their straps for 130 jogs of 18 to 26 um. The planner counts, in
+each GCell, the M6 and M7 tracks that the supply straps leave (9 M6 tracks
+in a row clear of the straps, 0 to 4 beside them) less the other nets' M6 and
+M7 guides, and lets the wrap guides take up to 90% of them
+(``wrap_guide_share``). It plans the stages between repeaters first, and
+searches a trunk row up to 60 rows (34 um) from the repeater's row. A stage
+that finds no plan keeps the global router's guides, and the log names it.
+At a 75% share, 141 stages found no plan, because the rows beside the
+repeaters were full. On release-run-4's global route 1,014 of the 1,040
+stages were planned at 90%, and the stages with more than 20 um of M2 and M3
+went from 214 to 7, all of them first stages that kept the router's guides
+(20 to 46 um). The detailed router finished that top on these guides with 0
+violations in 24 minutes, and the slew at the wrap repeaters' inputs was at
+most 144.6 ps, 148.3 ps at the partitions' ring inputs (the trial on
+release-run-4's global route in ``runs/release-run-5.rst``).
+
 The partitions' clock pins lie on their south edges, where no row stands. The
 top's tree legalizes the feed buffers of the partitions before it balances
 them, because legalization after balancing took each feed about 50 um into a
