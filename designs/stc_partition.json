@@ -29,7 +29,7 @@
     "sync": true
   },
   "bench": {
-    "top": "stc_slice_tb",
+    "top": "stc_partition_bench",
     "files": [
       "rtl/stc_apb_core.sv",
       "rtl/stc_apb_target.sv",
@@ -44,27 +44,29 @@
       "rtl/stc_sync.sv",
       "rtl/stc_window_sequencer.sv",
       "tb/stc_slice_checker.sv",
-      "tb/stc_slice_tb.sv"
+      "tb/stc_slice_tb.sv",
+      "tests/unit/stc_partition_port_tb.sv",
+      "tb/stc_partition_bench.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
     "seconds": 40,
-    "instance": "dut.u_partition_0",
+    "instance": "slice.dut.u_partition_0",
     "plusargs": [
       "+test=workload",
       "+test=stalls +seed=1",
       "+test=gaps +seed=2",
-      "+test=apb_traffic +seed=3",
       "+test=reset_core +seed=4",
       "+test=reset_apb +seed=5",
       "+test=sweep_core +seed=6",
-      "+test=sweep_apb +seed=7",
       "+test=reset_both +seed=8",
       "+test=r1_column",
       "+test=two_streams",
-      "+test=saturation"
+      "+test=saturation",
+      "+bench=port +seed=1",
+      "+bench=port +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

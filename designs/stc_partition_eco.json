@@ -29,7 +29,7 @@
     "sync": true
   },
   "bench": {
-    "top": "stc_slice_tb",
+    "top": "stc_partition_bench",
     "files": [
       "build/eco/rtl/stc_apb_core.sv",
       "build/eco/rtl/stc_apb_target.sv",
@@ -44,27 +44,29 @@
       "build/eco/rtl/stc_sync.sv",
       "build/eco/rtl/stc_window_sequencer.sv",
       "tb/stc_slice_checker.sv",
-      "tb/stc_slice_tb.sv"
+      "tb/stc_slice_tb.sv",
+      "build/eco/tests/unit/stc_partition_port_tb.sv",
+      "tb/stc_partition_bench.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
     "seconds": 40,
-    "instance": "dut.u_partition_0",
+    "instance": "slice.dut.u_partition_0",
     "plusargs": [
       "+test=workload +revision=eco",
       "+test=stalls +seed=1 +revision=eco",
       "+test=gaps +seed=2 +revision=eco",
-      "+test=apb_traffic +seed=3 +revision=eco",
       "+test=reset_core +seed=4 +revision=eco",
       "+test=reset_apb +seed=5 +revision=eco",
       "+test=sweep_core +seed=6 +revision=eco",
-      "+test=sweep_apb +seed=7 +revision=eco",
       "+test=reset_both +seed=8 +revision=eco",
       "+test=r1_column +revision=eco",
       "+test=two_streams +revision=eco",
-      "+test=saturation +revision=eco"
+      "+test=saturation +revision=eco",
+      "+bench=port +seed=1",
+      "+bench=port +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

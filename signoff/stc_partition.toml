@@ -3,6 +3,15 @@
 include = "signoff/stc_partition.limits.toml"
 design = "designs/stc_partition.json"
 
+# The partition's bench (tb/stc_partition_bench.sv) holds the slice bench,
+# which drives the partitions from the slice's ports, and the partition port
+# bench, which drives one partition on its own ports with its ring looped
+# back and reads its ring_next_rd_valid, which the slice's ports do not
+# show. +bench=port selects the port bench. A bench has at most 12 runs,
+# so the partition's are ten of the slice bench's twelve (not the two APB
+# tests, apb_traffic and sweep_apb, which the slice level runs) and two
+# seeds of the port bench.
+
 # Proofs of survivors ran past their time-out on a loaded machine, which
 # left equivalent mutants counted as survivors
 patience = 3
@@ -83,11 +92,3 @@ what = "unread_input"
 names = ["ring_prev_rd_valid"]
 reason = "read only by the RTL assertion that checks the ring schedule; the receiving partition follows its own sequencer"
 
-# The slice's ports do not show a partition's ring_next_rd_valid, which
-# feeds only the next partition's unread ring_prev_rd_valid. This bench
-# loops one partition's ring back onto itself and checks the ring, drain
-# and report ports directly.
-[[extra_bench]]
-top = "stc_partition_port_tb"
-files = ["tests/unit/stc_partition_port_tb.sv"]
-plusargs = ["+seed=1", "+seed=2", "+seed=3", "+seed=4"]

@@ -3,6 +3,15 @@
 include = "signoff/stc_partition.limits.toml"
 design = "$eco_design"
 
+# The partition's bench (tb/stc_partition_bench.sv) holds the slice bench,
+# which drives the partitions from the slice's ports, and the partition port
+# bench, which drives one partition on its own ports with its ring looped
+# back and reads its ring_next_rd_valid, which the slice's ports do not
+# show. +bench=port selects the port bench. A bench has at most 12 runs,
+# so the partition's are ten of the slice bench's twelve (not the two APB
+# tests, apb_traffic and sweep_apb, which the slice level runs) and two
+# seeds of the port bench.
+
 # A run on another build of the ECO sets these with -D
 [vars]
 eco_design = "designs/stc_partition_eco.json"
@@ -91,14 +100,6 @@ what = "unread_input"
 names = ["ring_prev_rd_valid"]
 reason = "read only by the RTL assertion that checks the ring schedule; the receiving partition follows its own sequencer"
 
-# The slice's ports do not show a partition's ring_next_rd_valid, which
-# feeds only the next partition's unread ring_prev_rd_valid. This bench
-# loops one partition's ring back onto itself and checks the ring, drain
-# and report ports directly.
-[[extra_bench]]
-top = "stc_partition_port_tb"
-files = ["build/eco/tests/unit/stc_partition_port_tb.sv"]
-plusargs = ["+seed=1", "+seed=2", "+seed=3", "+seed=4"]
 
 # The ECO starts from the routed base partition, whose outline, pins and
 # clock tree the requirements freeze

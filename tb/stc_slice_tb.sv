@@ -1,5 +1,8 @@
 // Staircase slice testbench
-module stc_slice_tb;
+module stc_slice_tb #(
+    // 0 where a simulation top holds this bench beside another
+    parameter bit STANDALONE = 1'b1
+);
   import stc_pkg::*;
 
   timeunit 1ns;
@@ -1576,8 +1579,14 @@ module stc_slice_tb;
 
   // Main
 
+  // In a simulation top that holds another bench too, this one stays idle
+  // when that one is selected (+bench=port), with its clocks off
+  event never_selected;
+
   initial begin : main
     int pclk_skew;
+    if (!STANDALONE && $test$plusargs("bench=port"))
+      @(never_selected);
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", clk_period_ns));

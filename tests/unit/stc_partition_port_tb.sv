@@ -1,7 +1,10 @@
 // Partition port testbench
 `timescale 1ns / 1ps
 
-module stc_partition_port_tb;
+module stc_partition_port_tb #(
+    // 0 where a simulation top holds this bench beside another
+    parameter bit STANDALONE = 1'b1
+);
 
   import stc_pkg::*;
 
@@ -34,8 +37,18 @@ module stc_partition_port_tb;
   logic clk = 1'b0;
   real  clk_period_ns = 0.8889;
 
+  // One bench of several in one simulation runs only when selected
+  // (+bench=port), and waits on an event that never comes otherwise
+  event never_selected;
+
+  function automatic bit selected();
+    return STANDALONE || $test$plusargs("bench=port");
+  endfunction
+
   initial begin
     void'($value$plusargs("period_ns=%f", clk_period_ns));
+    if (!selected())
+      @(never_selected);
     forever begin
       #(clk_period_ns / 2.0) clk = ~clk;
     end
@@ -132,6 +145,8 @@ module stc_partition_port_tb;
   int cycle = 0;
 
   task automatic fail(input string message);
+    if (!selected())
+      return;
     $display("BENCH FAIL %s (cycle %0d, %0t)", message, cycle, $realtime);
     $error("%s", message);
     $finish;
@@ -479,6 +494,8 @@ module stc_partition_port_tb;
   end
 
   initial begin
+    if (!selected())
+      @(never_selected);
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     $display("stc_partition_port_tb: seed %0d, period %0.4f ns", seed, clk_period_ns);
