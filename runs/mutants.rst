@@ -184,7 +184,7 @@ cycle is the partition's share of the minimum in the interface description
 * 64 drain beats from ``s+4`` for every drain at this partition, with the
   signs of the loaded tiles when the slot was not written since its load,
 * every valid at 0 from two cycles after ``rst_n`` is low, and ``scan_out``
-  at 0.
+  at 0 (this check was removed later; see Partition bench at a release).
 
 Each check was seen to fail once in a scratch copy that forces the port for
 one cycle, for example::
@@ -219,3 +219,54 @@ not run. The partition unit test, which drives ``stc_partition`` on its own
 ports and could see ``ring_next_rd_valid``, is not a bench of either
 sign-off configuration and was not run. The extra bench does not count at a
 release, where the partition level's control bar stays at 13 of 20.
+
+Partition bench at a release
+----------------------------
+
+An ``[[extra_bench]]`` counts for both bars but not at a release, where
+the slice bench alone caught 13 of 20 control mutants at the partition
+level (bar 14). The partition's bench is now one simulation top,
+``tb/stc_partition_bench.sv``, that holds both benches: a run with
+``+bench=port`` runs the port bench, and any other run the slice bench,
+while the other bench waits with its clocks off. A bench has at most 12
+runs, and 16 were refused (``fail bench/runs: 16 runs (at most 12)``), so
+the partition's bench runs ten of the slice bench's tests (not
+``apb_traffic`` and ``sweep_apb``, which exercise the top's APB target and
+stay in the slice level's bench) and the port bench's seeds 1 and 2. The
+``[[extra_bench]]`` sections were removed. With commit 104a5fe,
+``signoff run ... --only lock,design,bench,coverage,mutants`` gave, in a
+scratch clone:
+
+=============================  ==============================  ==============================  ================
+configuration                  all modules (bar 26 of 30)      control logic (bar 14 of 20)    lines, branches
+=============================  ==============================  ==============================  ================
+``stc_partition``              29 of 30 caught                 17 of 20 caught, 1 equivalent   100%, 99.6%
+``stc_partition_eco``          29 of 30 caught                 18 of 20 caught                 passed
+=============================  ==============================  ==============================  ================
+
+No note on the design's own bench appeared, since there is no extra bench.
+The first catching runs at the base partition were ``+test=saturation``
+(21 mutants), ``+bench=port +seed=1`` (14), ``+test=reset_apb`` (8),
+``+test=two_streams``, ``+test=r1_column`` and ``+bench=port +seed=2`` (1
+each), which shows that the port bench's checks run inside the combined
+top. Mutants 16, 90, 95 and 110 survive at the base partition as before;
+at the ECO partition 16, 90 and 96 (the ECO revision's numbering of the
+same change as 95). The standalone port bench (``tests/unit/run_partition_ports.sh``,
+seed 1) still passes.
+
+In ``release-run-5``'s first sign-off of the ECO partition with this bench,
+gate-level simulation ran the port bench on the final netlist, and it
+failed::
+
+    fail final/bench=port,seed=1: fails from seed1, seed2, seed3, ones: BENCH FAIL scan_out is d6, expected 00 (cycle 2, 2220)
+
+The RTL ties ``scan_out`` low, and the netlist after scan insertion drives
+it from the last register of each chain, so the check held only for the
+RTL. The check was removed, and the RTL's tie is no longer checked by any
+bench. A known-value check in its place could not fail under the two-state
+simulator that sign-off uses, so none was added. The same run's power
+check failed on the idle port bench (``no clock of the mode func runs in
+the workload``), because its partition had no clock in the slice bench's
+workload run; the port bench's clock now runs when the bench is idle, and
+its partition then stays in reset.
+

@@ -38,7 +38,10 @@ module stc_partition_port_tb #(
   real  clk_period_ns = 0.8889;
 
   // One bench of several in one simulation runs only when selected
-  // (+bench=port), and waits on an event that never comes otherwise
+  // (+bench=port), and waits on an event that never comes otherwise. Its
+  // clock runs either way, and the partition then stays in reset, since
+  // sign-off's power check reads the clock of every partition instance in
+  // the workload run.
   event never_selected;
 
   function automatic bit selected();
@@ -47,8 +50,6 @@ module stc_partition_port_tb #(
 
   initial begin
     void'($value$plusargs("period_ns=%f", clk_period_ns));
-    if (!selected())
-      @(never_selected);
     forever begin
       #(clk_period_ns / 2.0) clk = ~clk;
     end
@@ -206,8 +207,9 @@ module stc_partition_port_tb #(
 
     // Check the outputs of this cycle
     if (armed) begin
-      if (scan_out !== 8'd0)
-        fail($sformatf("scan_out is %h, expected 00", scan_out));
+      // scan_out is not checked: the RTL ties it low, and a netlist after
+      // scan insertion, which sign-off simulates with this bench, drives it
+      // from the last register of each chain
 
       if (cleared) begin
         if (ring_rd_valid !== 1'b0)
