@@ -16,8 +16,9 @@ slice. A partition is 97.2 x 133.38 um. You integrate the slice as one hard
 block. The partition's views are handed off as well, because the slice's
 netlist and parasitics stop at the partition instances.
 
-The partition is signed off and the slice is not. Section Sign-off status
-says what is open, and you should read it before you use any figure below.
+Both levels of both revisions are signed off (``release-run-5``). Section
+Sign-off status says what is estimated or not judged, and you should read it
+before you use any figure below.
 
 Hand-off views
 --------------
@@ -246,12 +247,12 @@ The drop analysis runs at TT (0.7 V).
 =====================================  =====================  =======================
 figure                                 measured               run
 =====================================  =====================  =======================
-partition drop, worst rail             0.431% (3.02 mV),      ``release-run-4``
+partition drop, worst rail             0.431% (3.02 mV),      ``release-run-5``
                                        an estimate
-top drop, partitions included          0.81% at the worst     ``release-run-4``
+top drop, partitions included          0.82% at the worst     ``release-run-5``
                                        rail, an estimate
-partition power at TT on the workload  75.6 mW                ``release-run-4``
-slice power                            341.8 mW               ``release-run-4``
+partition power at TT on the workload  75.6 mW                ``release-run-5``
+slice power                            341.9 mW               ``release-run-5``
 =====================================  =====================  =======================
 
 Scan and test modes
@@ -312,21 +313,19 @@ Sign-off status
 ---------------
 
 Only ``SIGNOFF PASS`` from the project's ``signoff`` command signs off a
-level. In ``release-run-4``, a clean build of both levels and revisions,
-the partition and the ECO partition pass, flat timing passes, and the slice
-fails one check of its own. The ECO slice is the same top with the ECO
-partition's views and GDS. ``signoff/pending`` lists these misses. The
-hand-off folders were last built from ``release-run-3``.
+level. In ``release-run-5``, a clean build of both levels and revisions,
+the partition, the slice, the ECO partition and the ECO slice each give
+``SIGNOFF PASS``, flat timing passes across the hierarchy, and the
+project's own checks pass. The ECO slice is the same top with the ECO
+partition's views and GDS. ``signoff/pending`` lists no open item.
+``signoff run --release`` passes at every level as well, and release 1.0
+is the commit that records ``release-run-5``. The hand-off folders were
+built from that run with ``make handoff``.
 
-==========================  ====================================================  ======================
-item                        finding                                               run
-==========================  ====================================================  ======================
-slice slew                  337.9 ps at ``ring_wb_data_113_repeater_3/A`` (limit  ``release-run-4``
-                            320 ps), a wrap stage routed round P2 through the
-                            band on M2 and M3
-ECO slice                   fails the same check on the same pin                  ``release-run-4``
-partition release bars      ``--release`` fails mutants: the slice bench alone    ``release-run-3``
-                            catches 13 of 20 partition control mutants (bar 14)
-==========================  ====================================================  ======================
+The flow's own router ends the partition's routed repair with 51
+violations on 33 nets (20 of them shorts), which sign-off's routing check,
+deck DRC and LVS do not find. The one that was looked at has no wire at
+its place in the final database; the others were not traced (README, Open
+items).
 
 The SRAM timing stays an estimate until slow and fast models exist.

@@ -44,6 +44,8 @@ release-run-3           stc_partition  8          routing    +7.1      0        
 release-run-3           stc_slice      8          routing    +28.0     0         +1.0   0         13,721 (top)  74,027
 release-run-4           stc_partition  8          routing    +5.2      0         +2.6   0         31,588        6,339
 release-run-4           stc_slice      8          routing    +8.9      0         +2.5   0         13,888 (top)  74,027
+release-run-5           stc_partition  8          routing    +5.2      0         +2.6   0         31,588        6,339
+release-run-5           stc_slice      8          routing    +3.4      0         +2.5   0         13,920 (top)  74,027
 ======================  =============  =========  =========  ========  ========  =====  ========  ============  ==========
 
 Area is the placed standard-cell and macro area of a partition, and the die
@@ -106,3 +108,7 @@ Records
   the top's tree balanced leaf by leaf: port skew 78.5 to 18.5 ps, flat
   timing passes, the top's reroute ends with no violation, and one wrap
   stage routed through the band misses the slew limit (337.9 ps).
+* ``release-run-5.rst``: planned M6 and M7 guides for the wrap stages
+  (worst wrap repeater input 337.9 to 144.6 ps) and one partition bench
+  that holds the slice bench and the port bench: ``SIGNOFF PASS`` at both
+  levels of both revisions, and release 1.0.

@@ -26,30 +26,30 @@ stc_partition_eco,synth_cells,28429
 stc_partition_eco,timed_endpoints,22034
 stc_partition_eco,wire_length_um,298260
 stc_slice,bench_cycles_per_block,296
-stc_slice,cell_area_um2,2010.64
+stc_slice,cell_area_um2,2012.96
 stc_slice,core_area_um2,102838
 stc_slice,die_area_um2,104278
 stc_slice,excepted_endpoints,204
 stc_slice,exceptions,8
-stc_slice,hold_slack_ns,0.003179
+stc_slice,hold_slack_ns,0.003306
 stc_slice,max_delays_ns,0.8889
 stc_slice,period_ns,0.8889
-stc_slice,power_mw,341.846
-stc_slice,setup_slack_ns,0.00886
+stc_slice,power_mw,341.876
+stc_slice,setup_slack_ns,0.003595
 stc_slice,synth_cells,9823
 stc_slice,timed_endpoints,15222
-stc_slice,wire_length_um,350372
+stc_slice,wire_length_um,331334
 stc_slice_eco,bench_cycles_per_block,296
-stc_slice_eco,cell_area_um2,2010.64
+stc_slice_eco,cell_area_um2,2012.96
 stc_slice_eco,core_area_um2,102838
 stc_slice_eco,die_area_um2,104278
 stc_slice_eco,excepted_endpoints,204
 stc_slice_eco,exceptions,8
-stc_slice_eco,hold_slack_ns,0.003179
+stc_slice_eco,hold_slack_ns,0.003306
 stc_slice_eco,max_delays_ns,0.8889
 stc_slice_eco,period_ns,0.8889
-stc_slice_eco,power_mw,341.88
-stc_slice_eco,setup_slack_ns,0.00886
+stc_slice_eco,power_mw,341.911
+stc_slice_eco,setup_slack_ns,0.003595
 stc_slice_eco,synth_cells,9823
 stc_slice_eco,timed_endpoints,15222
-stc_slice_eco,wire_length_um,350372
+stc_slice_eco,wire_length_um,331334
