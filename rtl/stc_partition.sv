@@ -252,10 +252,77 @@ module stc_partition #(
     );
   end
 
+  // Bank clock gates. The four banks of a slot share one read enable, and
+  // their write enables differ only while a load fills the slot. Each pair
+  // of facing banks shares a read gate and a write gate, which stand in the
+  // pair's pin gap.
+
+  logic [1:0] read_clock_a;
+  logic [1:0] read_clock_b;
+  logic [1:0] write_clock_a;
+  logic [1:0] write_clock_b;
+
+  stc_clock_gate u_read_gate_a01 (
+    .clk     (clk),
+    .en      (|read_enable_a[1:0]),
+    .scan_en (scan_en),
+    .gclk    (read_clock_a[0])
+  );
+
+  stc_clock_gate u_write_gate_a01 (
+    .clk     (clk),
+    .en      (|write_enable_a[1:0]),
+    .scan_en (scan_en),
+    .gclk    (write_clock_a[0])
+  );
+
+  stc_clock_gate u_read_gate_a23 (
+    .clk     (clk),
+    .en      (|read_enable_a[3:2]),
+    .scan_en (scan_en),
+    .gclk    (read_clock_a[1])
+  );
+
+  stc_clock_gate u_write_gate_a23 (
+    .clk     (clk),
+    .en      (|write_enable_a[3:2]),
+    .scan_en (scan_en),
+    .gclk    (write_clock_a[1])
+  );
+
+  stc_clock_gate u_read_gate_b01 (
+    .clk     (clk),
+    .en      (|read_enable_b[1:0]),
+    .scan_en (scan_en),
+    .gclk    (read_clock_b[0])
+  );
+
+  stc_clock_gate u_write_gate_b01 (
+    .clk     (clk),
+    .en      (|write_enable_b[1:0]),
+    .scan_en (scan_en),
+    .gclk    (write_clock_b[0])
+  );
+
+  stc_clock_gate u_read_gate_b23 (
+    .clk     (clk),
+    .en      (|read_enable_b[3:2]),
+    .scan_en (scan_en),
+    .gclk    (read_clock_b[1])
+  );
+
+  stc_clock_gate u_write_gate_b23 (
+    .clk     (clk),
+    .en      (|write_enable_b[3:2]),
+    .scan_en (scan_en),
+    .gclk    (write_clock_b[1])
+  );
+
   // Slot A banks
 
   stc_sram_2p64x64 u_bank_a0 (
-    .clk          (clk),
+    .read_clock   (read_clock_a[0]),
+    .write_clock  (write_clock_a[0]),
     .scan_en      (scan_en),
     .read_enable  (read_enable_a[0]),
     .read_address (read_address_a[0]),
@@ -267,7 +334,8 @@ module stc_partition #(
   );
 
   stc_sram_2p64x64 u_bank_a1 (
-    .clk          (clk),
+    .read_clock   (read_clock_a[0]),
+    .write_clock  (write_clock_a[0]),
     .scan_en      (scan_en),
     .read_enable  (read_enable_a[1]),
     .read_address (read_address_a[1]),
@@ -279,7 +347,8 @@ module stc_partition #(
   );
 
   stc_sram_2p64x64 u_bank_a2 (
-    .clk          (clk),
+    .read_clock   (read_clock_a[1]),
+    .write_clock  (write_clock_a[1]),
     .scan_en      (scan_en),
     .read_enable  (read_enable_a[2]),
     .read_address (read_address_a[2]),
@@ -291,7 +360,8 @@ module stc_partition #(
   );
 
   stc_sram_2p64x64 u_bank_a3 (
-    .clk          (clk),
+    .read_clock   (read_clock_a[1]),
+    .write_clock  (write_clock_a[1]),
     .scan_en      (scan_en),
     .read_enable  (read_enable_a[3]),
     .read_address (read_address_a[3]),
@@ -305,7 +375,8 @@ module stc_partition #(
   // Slot B banks
 
   stc_sram_2p64x64 u_bank_b0 (
-    .clk          (clk),
+    .read_clock   (read_clock_b[0]),
+    .write_clock  (write_clock_b[0]),
     .scan_en      (scan_en),
     .read_enable  (read_enable_b[0]),
     .read_address (read_address_b[0]),
@@ -317,7 +388,8 @@ module stc_partition #(
   );
 
   stc_sram_2p64x64 u_bank_b1 (
-    .clk          (clk),
+    .read_clock   (read_clock_b[0]),
+    .write_clock  (write_clock_b[0]),
     .scan_en      (scan_en),
     .read_enable  (read_enable_b[1]),
     .read_address (read_address_b[1]),
@@ -329,7 +401,8 @@ module stc_partition #(
   );
 
   stc_sram_2p64x64 u_bank_b2 (
-    .clk          (clk),
+    .read_clock   (read_clock_b[1]),
+    .write_clock  (write_clock_b[1]),
     .scan_en      (scan_en),
     .read_enable  (read_enable_b[2]),
     .read_address (read_address_b[2]),
@@ -341,7 +414,8 @@ module stc_partition #(
   );
 
   stc_sram_2p64x64 u_bank_b3 (
-    .clk          (clk),
+    .read_clock   (read_clock_b[1]),
+    .write_clock  (write_clock_b[1]),
     .scan_en      (scan_en),
     .read_enable  (read_enable_b[3]),
     .read_address (read_address_b[3]),

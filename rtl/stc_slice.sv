@@ -145,8 +145,20 @@ module stc_slice (
     .frame_error      (frame_error)
   );
 
+  // Gate each buffer's pair of macros by its enable
+  logic [1:0] llr_ram_clock;
+
+  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_llr_gate
+    stc_clock_gate u_gate (
+      .clk     (clk),
+      .en      (llr_ram_enable[buffer]),
+      .scan_en (scan_en),
+      .gclk    (llr_ram_clock[buffer])
+    );
+  end
+
   stc_sram_1p128x64 u_llr_ram_0 (
-    .clk          (clk),
+    .clk          (llr_ram_clock[0]),
     .enable       (llr_ram_enable[0]),
     .write_enable (llr_ram_write_enable[0]),
     .address      (llr_ram_address_0),
@@ -155,7 +167,7 @@ module stc_slice (
   );
 
   stc_sram_1p128x64 u_llr_ram_1 (
-    .clk          (clk),
+    .clk          (llr_ram_clock[0]),
     .enable       (llr_ram_enable[0]),
     .write_enable (llr_ram_write_enable[0]),
     .address      (llr_ram_address_0),
@@ -164,7 +176,7 @@ module stc_slice (
   );
 
   stc_sram_1p128x64 u_llr_ram_2 (
-    .clk          (clk),
+    .clk          (llr_ram_clock[1]),
     .enable       (llr_ram_enable[1]),
     .write_enable (llr_ram_write_enable[1]),
     .address      (llr_ram_address_1),
@@ -173,7 +185,7 @@ module stc_slice (
   );
 
   stc_sram_1p128x64 u_llr_ram_3 (
-    .clk          (clk),
+    .clk          (llr_ram_clock[1]),
     .enable       (llr_ram_enable[1]),
     .write_enable (llr_ram_write_enable[1]),
     .address      (llr_ram_address_1),
@@ -402,8 +414,20 @@ module stc_slice (
     .block_sent       (block_sent)
   );
 
+  // Gate each output buffer by its enable
+  logic [1:0] hd_ram_clock;
+
+  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_hd_gate
+    stc_clock_gate u_gate (
+      .clk     (clk),
+      .en      (hd_ram_enable[buffer]),
+      .scan_en (scan_en),
+      .gclk    (hd_ram_clock[buffer])
+    );
+  end
+
   stc_sram_1p128x64 u_hd_ram_0 (
-    .clk          (clk),
+    .clk          (hd_ram_clock[0]),
     .enable       (hd_ram_enable[0]),
     .write_enable (hd_ram_write_enable[0]),
     .address      (hd_ram_address_0),
@@ -412,7 +436,7 @@ module stc_slice (
   );
 
   stc_sram_1p128x64 u_hd_ram_1 (
-    .clk          (clk),
+    .clk          (hd_ram_clock[1]),
     .enable       (hd_ram_enable[1]),
     .write_enable (hd_ram_write_enable[1]),
     .address      (hd_ram_address_1),

@@ -1,6 +1,7 @@
 // Two-port 64x64 SRAM
 module stc_sram_2p64x64 (
-  input  logic        clk,
+  input  logic        read_clock,
+  input  logic        write_clock,
   input  logic        scan_en,
   input  logic        read_enable,
   input  logic [5:0]  read_address,
@@ -18,8 +19,8 @@ module stc_sram_2p64x64 (
   assign macro_read_enable = read_enable & ~scan_en;
 
   fakeregfile_64x64 u_macro (
-    .rclk     (clk),
-    .wclk     (clk),
+    .rclk     (read_clock),
+    .wclk     (write_clock),
     .ren_in   (macro_read_enable),
     .raddr_in (read_address),
     .rdata_out(read_data),
