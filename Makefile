@@ -28,7 +28,7 @@ PARTITION_VIEW_FILES := $(PARTITION_BUILD)/views/stc_partition.lef \
 	$(PARTITION_BUILD)/views/stc_partition_fast.lib
 LEVEL_VIEWS := $(if $(filter stc_slice,$(LEVEL)),$(PARTITION_VIEW_FILES))
 
-.PHONY: synth floorplan pdn place cts grt route gds views ci ci-flow ci-model ci-early clean
+.PHONY: synth floorplan pdn place cts grt route gds views ci ci-flow ci-model ci-scan-out ci-early clean
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -59,9 +59,10 @@ $(BUILD)/pdn.odb: $(BUILD)/floorplan.odb flow/pdn.tcl flow/$(LEVEL)/grid.tcl
 $(BUILD)/placed.odb: $(BUILD)/pdn.odb $(SDC) flow/place.tcl
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/logs/place.log
 
-# Clock tree, with the macros on the register tree
-$(BUILD)/cts.odb: $(BUILD)/placed.odb $(SDC) flow/cts.tcl
+# Clock tree, with the memory clock gates tapped into the register tree
+$(BUILD)/cts.odb: $(BUILD)/placed.odb $(SDC) flow/cts.tcl flow/checks/memory_clock_gates.tcl
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/cts.log
+	CHECK_DB=$@ $(OPENROAD) flow/checks/memory_clock_gates.tcl 2>&1 | tee $(BUILD)/logs/check_memory_clock_gates.log
 
 # Global routing and repair on its parasitics
 $(BUILD)/grt.odb: $(BUILD)/cts.odb $(SDC) flow/global_route.tcl $(wildcard flow/$(LEVEL)/wrap_guides.tcl)
@@ -114,6 +115,7 @@ ci-flow:
 	done
 	LEVEL=stc_partition $(OPENROAD) flow/checks/floorplan.tcl 2>&1 | tee build/stc_partition/logs/check_floorplan.log
 	LEVEL=stc_partition $(OPENROAD) flow/checks/write_masks.tcl 2>&1 | tee build/stc_partition/logs/check_write_masks.log
+	CHECK_DB=build/stc_partition/placed.odb LEVEL=stc_partition $(OPENROAD) flow/checks/memory_clock_gates.tcl 2>&1 | tee build/stc_partition/logs/check_memory_clock_gates.log
 
 # Model self-check
 ci-model:
@@ -130,7 +132,11 @@ ci-early: ci-flow
 	signoff run signoff/stc_partition.toml --early build/stc_partition/placed.odb --out build/ci/stc_partition_early
 	signoff run signoff/stc_slice.toml --early build/stc_slice/synth.v --out build/ci/stc_slice_early
 
-ci: ci-model
+# scan_out tie-off at both levels on the RTL
+ci-scan-out:
+	tests/unit/run_scan_out.sh
+
+ci: ci-model ci-scan-out
 	$(MAKE) -j 3 ci-function-stc_partition ci-function-stc_slice ci-early
 
 clean:

@@ -240,3 +240,82 @@ These cases also fail under the plan as first written.
      - The top's sign-off power and drop checks, in which each partition
        counts with the power of its own sign-off run. See the first
        sign-off run.
+
+Release 1.1: memory clock gates
+-------------------------------
+
+Release 1.1 gates every SRAM clock by its accesses (specification, section
+Memory clock gates). The plan for it was reviewed against the requirements,
+the specification, the RTL, the memories' Liberty and the clock tree script,
+and the release 1.0 build was read for faults of its own. A cover marked
+planned has not run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The clock tree step of release 1.0 disconnects each macro clock pin
+       and looks for a register leaf below the pin's net. Behind a gate that
+       net drives only the macro, so the step stops with "no register
+       leaf". A patch that found a leaf some other way would reconnect
+       ``rclk`` and ``wclk`` to one ungated buffer, leave the gates driving
+       nothing, and show release 1.0's power again.
+     - high
+     - The step never reconnects a macro pin. It takes the gates off the
+       net before the tree, and taps each gate into the built tree where
+       its macro pins land on their registers' mean latency (specification,
+       section Memory clock gates).
+     - ``flow/checks/memory_clock_gates.tcl``, run after the tree by the
+       flow and on the placed partition in CI. It passes on the gated
+       partition (16 of 16 pins through their own gate) and failed as it
+       must on release 1.0's clock tree database, where all 16 pins trace
+       back to the ``clk`` port.
+   * - S2
+     - ICGx1 cannot drive two or four 25 fF macro clock pins within 60 ps of
+       slew at TT. A gate in series after a leaf delays the macro pins by
+       about 50 ps, against the 50 ps hold time of every macro input, and a
+       gate tapped higher leaves clock path that OCV derates on one side
+       only.
+     - high
+     - A gate for each pair of facing banks with a BUFx16f in the pair's
+       gap, tapped into the tree so that its pins land within about 10 ps of
+       their registers (specification, section Memory clock gates). The
+       timing terms are derived in section Memory clock gate timing.
+     - Worst setup and hold at the macro pins and the hold buffers at the
+       macro inputs in each revision: planned for the release 1.1 build.
+       Clock tree trial ``partition-gates-3``: macro pins within 11 ps of
+       their registers, no hold buffer at a macro input (121 in release
+       1.0's clock tree stage).
+   * - S3
+     - Sign-off's power check averages the whole workload run, in which the
+       window is full for only about half of the passes. Gated clocks make
+       fill and flush read as savings.
+     - medium
+     - The power check's window is set to the part of the run in which the
+       window is full, and release 1.0 is measured on the same window
+       (specification, section Power).
+     - ``power-window-1``: release 1.0 draws 79.35 mW a partition and
+       358.05 mW the slice on that window (75.62 mW and 341.88 mW over the
+       whole run). Release 1.1 on the same window: planned.
+   * - S4
+     - The bench's cases cannot tell the revisions' error rates apart. On
+       the workload case they differ by about six bit errors.
+     - medium
+     - Error rate against Eb/N0 from the bit-exact model, the same noise for
+       both revisions, at least 100 differing bit errors a point, with
+       confidence intervals (integration notes).
+     - ``error-rate-1``.
+   * - S5
+     - ``signoff run --release`` passes only with nothing open, yet a target
+       missed three times may stay open while a release goes on. A row
+       could then be dropped to make ``--release`` pass.
+     - medium
+     - ``--release`` is run and recorded only where every level passes.
+       Otherwise the release goes out as SIGNOFF OPEN with its rows listed.
+     - The release record states which of the two applied.

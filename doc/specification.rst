@@ -408,8 +408,9 @@ leaves of the ring input registers are delayed in the same way, because the
 ring inputs' budget counts from the mean arrival and leaves no room for an
 early capture clock. A register that the builder hangs on a branch buffer,
 beside that buffer's leaves, is moved to the nearest of those leaves, since it
-would otherwise come a level early. The SRAM clock pins hang on the register
-tree, each by a buffer beside the nearest leaf.
+would otherwise come a level early. The SRAM clock pins are clocked through
+their own clock gates, which are tapped into the register tree (section
+Memory clock gates).
 
 Hold is repaired at global route with 5 ps in hand, and once more on the
 routed partition from its own extraction, with 3 ps in hand. The second
@@ -433,6 +434,71 @@ register) is reset by ``presetn`` synchronized into ``clk``, not by
 acknowledged without effect and ends with ``apb_pslverr``, and a read then
 returns 0.
 
+Memory clock gates
+~~~~~~~~~~~~~~~~~~
+
+Every SRAM clock pin is gated by the accesses of its port through a
+``stc_clock_gate``, so that a macro takes a clock edge only in a cycle in
+which it is read or written. A fakeregfile_64x64 spends 2.69 pJ at each
+clocked pin in every cycle, whether it is accessed or not, which made its
+clocks about 6 mW of each register file's 6.2 mW in release 1.0.
+
+================================  ===================================  ==========================================
+gate                              clock pins                           enable
+================================  ===================================  ==========================================
+``u_read_gate_a01``, ``_a23``     ``rclk`` of slot A's banks 0 and 1,  the slot's read enable (``decode_read |
+``u_read_gate_b01``, ``_b23``     or 2 and 3, and likewise in slot B   drain_read``), which every bank shares
+``u_write_gate_a01``, ``_a23``    ``wclk`` of the same two banks       OR of the two banks' write enables
+``u_write_gate_b01``, ``_b23``
+``g_llr_gate[0]``, ``[1]``        ``clk`` of the intake buffer's two   ``llr_ram_enable[0]`` or ``[1]``
+                                  SRAMs
+``g_hd_gate[0]``, ``[1]``         ``clk`` of one output buffer SRAM    ``hd_ram_enable[0]`` or ``[1]``
+================================  ===================================  ==========================================
+
+A pair of facing banks shares its gates because both banks' clock pins lie
+in the pair's pin gap. The four banks of a slot share one read enable, and
+their write enables differ only while a load fills the slot, so a gate for
+each bank would save nothing more. A gate for the whole slot was tried first:
+its pins lie in two gaps 48 um apart, so it needed a buffer in each gap after
+a 50 um wire, and the path from the tree to the macro pins took about 115 ps,
+which put the tap two levels above the leaves.
+
+The enable of a gate is the same logic that drives the macro's ``ren_in``,
+``wen_in`` or ``ce_in``, so a clock edge reaches a macro exactly in the
+cycles in which it acts. The macros hold their read data in a cycle without a
+read, and no logic reads ``rdata_out`` or ``rd_out`` outside the cycle after
+its read, so gating the read clock changes no behaviour. In the ECO revision a
+pair's write gate stays closed for the writeback cycles in which both
+codewords' enables are cleared.
+
+In shift ``scan_en`` opens every gate, as it opens the logic's gates, so
+every macro is clocked in every shift cycle as in release 1.0. The read
+enable is still held low in shift (section Test), and the write port writes
+shift data. A closed gate in shift would leave a macro's inputs untimed in
+sign-off's shift mode and change nothing that the chains carry.
+
+Before the clock tree is built, each gate's clock pin is taken off the clock
+net, so that the tree builder does not hang the gate on a leaf and put its
+delay in series after the leaf. The macro pins stay connected to their gate
+throughout. After the tree is built, each gate gets a BUFx16f beside it that
+drives the gap's two macro clock pins, because ICGx5 alone left 145 ps of
+slew at those 50 fF at SS and BUFx16f leaves under 60 ps. The gate is then
+tapped into the tree:
+
+#. The gate is connected to the input net of the register leaf nearest its
+   macros.
+#. While the macro pins come more than 5 ps after the mean clock arrival of
+   the registers that drive the macro's inputs or take its outputs, the gate
+   moves up to the net above, unless that overshoots by more.
+#. While the macro pins come more than 5 ps early, a BUFx2 is put in front of
+   the gate, unless that overshoots by more.
+
+This is done before the gated register branches are balanced, so that the
+balancing sees the gates' load on the tree. A flow check after the tree
+traces every macro clock pin back through buffers and fails unless it reaches
+the gate that the flow settings name for that pin, with that gate clocked
+from the ``clk`` port and enabled from logic.
+
 Test
 ----
 
@@ -443,7 +509,12 @@ reordered so that it takes every register of a clock leaf at its first visit
 to that leaf, which keeps most shift paths inside one leaf and needs no hold
 buffers there. At the top,
 chain ``i`` (0 to 7) runs through chain ``i`` of P0 to P3 and a share of the
-top's ``clk`` registers, and chain 8 holds the ``pclk`` registers. ``scan_en``
+top's ``clk`` registers, and chain 8 holds the ``pclk`` registers. The top's
+share of each chain is reordered by leaf in the same way, from P3's
+``scan_out[i]`` on, and chain 8 from ``scan_in[8]``. Before release 1.1 the
+top kept the placement's order, and 514 of its shift paths crossed clock
+leaves, 37 ps apart on average at FF, and took hold buffers
+(``hold-buffers-1``). ``scan_en``
 opens every clock gate, and each ``stc_sram_2p64x64`` holds its read enable
 low while ``scan_en`` is high, so that shifting never makes a macro read and
 write one address in one cycle.

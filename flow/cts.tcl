@@ -14,24 +14,60 @@ set started [clock seconds]
 # ohm/um is that of the thin layers.
 set_wire_rc -clock -layer $min_clock_layer
 
-# Take the SRAM clock pins off the tree. The tree builder would give the
-# SRAMs a tree of their own with an insertion delay far from that of the
-# registers; they are joined to the register tree afterwards.
-set sram_clock_pins {}
-foreach master $sram_masters {
-    foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $master"]] {
-        if {![get_property $pin is_clock]} {
+# Take the memory clock gates off the tree. The tree builder would hang
+# each gate on a register leaf and add its own delay in series, which puts
+# the macro pins some 50 ps after their registers. The gates are tapped
+# into the built tree afterwards, at the latency that lands the macro pins
+# on their registers. The macro pins stay on their gates throughout.
+proc clock_driver {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set master [[[$driver getInst] getMaster] getName]
+        if {[string match BUF* $master] || [string match CLKBUF* $master]} {
+            set net [[[$driver getInst] findITerm A] getNet]
             continue
         }
-        set iterm [sta::sta_to_db_pin $pin]
-        set net [$iterm getNet]
-        if {$net ne "NULL"} {
-            dict lappend sram_clock_pins [$iterm getInst] [list $iterm $net]
-            $iterm disconnect
+        return $driver
+    }
+    return ""
+}
+
+set memory_gates {}
+foreach master $sram_masters {
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $master} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {![string match *clk [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set driver [clock_driver $iterm]
+            if {$driver eq "" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+                error "cts: [$inst getName]/[[$iterm getMTerm] getName] is not driven by a clock gate"
+            }
+            dict lappend memory_gates [$driver getInst] $iterm
         }
     }
 }
-puts "cts: clock pins of [dict size $sram_clock_pins] SRAMs taken off the tree"
+set memory_clock_root ""
+dict for {gate pins} $memory_gates {
+    set clock_pin [$gate findITerm CLK]
+    if {[$clock_pin getNet] ne "NULL"} {
+        set memory_clock_root [$clock_pin getNet]
+        $clock_pin disconnect
+    }
+}
+puts "cts: [dict size $memory_gates] memory clock gates taken off the tree"
 
 # Take the partitions' clock pins off the tree as well. The tree builder
 # counts their internal latency, but it then leaves the clock gates'
@@ -297,8 +333,8 @@ proc mean_arrival {pins} {
 # clock's leaves lie within a window below its latest leaf. The top's
 # branches reach their leaves over 2 to 129 um of wire, so its leaves
 # spread over 100 ps after the tree was built, and the port registers came
-# 62 ps either side of their mean (release-run-3). The SRAM buffers are
-# added below, so they follow their leaves.
+# 62 ps either side of their mean (release-run-3). The memory clock gates
+# are tapped in below, so they follow their leaves.
 if {[info exists clock_leaf_window]} {
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
@@ -355,45 +391,208 @@ if {[info exists clock_leaf_window]} {
     puts "cts: $leaf_buffers delay buffers in front of early leaves"
 }
 
-# Give each SRAM a buffer of its own beside the nearest register leaf
-# buffer, driven from that buffer's input. The SRAM then sees the leaf's
-# latency without loading the leaf, whose registers would come late.
-set sram_buffer 0
-dict for {inst pins} $sram_clock_pins {
-    lassign [lindex $pins 0] first_pin root
-    set leaves [clock_leaves $root]
-    if {[llength $leaves] == 0} {
-        error "cts: no register leaf below [$root getName] for [$inst getName]"
-    }
-    lassign [$first_pin getAvgXY] found pin_x pin_y
-    set best ""
-    set best_distance 0
-    foreach leaf $leaves {
-        foreach driver [$leaf getITerms] {
-            if {[$driver isOutputSignal]} {
-                lassign [$driver getAvgXY] found x y
-                set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-                if {$best eq "" || $distance < $best_distance} {
-                    set best [$driver getInst]
-                    set best_distance $distance
+# Find the clock pins of the registers that drive a macro's inputs or take
+# its outputs, on the side of the macro that one clock pin serves
+proc macro_registers {pins} {
+    set registers {}
+    foreach clock_pin $pins {
+        set clock_name [[$clock_pin getMTerm] getName]
+        foreach pin [get_pins -of_objects [get_cells [[$clock_pin getInst] getName]]] {
+            set name [get_property $pin lib_pin_name]
+            if {[string match *clk $name]} {
+                continue
+            }
+
+            # rclk times the read port and wclk the write port, clk both
+            if {($clock_name eq "rclk" && ![regexp {^r} $name]) || ($clock_name eq "wclk" && ![regexp {^w} $name])} {
+                continue
+            }
+            if {[get_property $pin direction] eq "input"} {
+                set ends [get_fanin -to $pin -startpoints_only -flat]
+            } else {
+                set ends [get_fanout -from $pin -endpoints_only -flat]
+            }
+            foreach end $ends {
+                # Skip ports, whose names have no pin part
+                if {[string first / [get_full_name $end]] < 0} {
+                    continue
+                }
+                set cell [get_cells -of_objects $end]
+                set master [get_property $cell ref_name]
+                if {[string match SDF* $master] || [string match DFF* $master]} {
+                    foreach register_pin [get_pins -of_objects $cell] {
+                        if {[get_property $register_pin lib_pin_name] eq "CLK"} {
+                            lappend registers $register_pin
+                        }
+                    }
                 }
             }
         }
     }
-    set parent [[$best findITerm A] getNet]
-    set buffer [odb::dbInst_create $block [$best getMaster] "clkbuf_sram_$sram_buffer"]
-    set net [odb::dbNet_create $block "clknet_sram_$sram_buffer"]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $parent
-    [$buffer findITerm Y] connect $net
-    foreach entry $pins {
-        [lindex $entry 0] connect $net
-    }
-    $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
-    $buffer setPlacementStatus PLACED
-    incr sram_buffer
+    return [lsort -unique $registers]
 }
-puts "cts: $sram_buffer SRAM clock buffers added beside the register leaves"
+
+# Mean slow-corner arrival over a list of pins, as objects
+proc mean_pin_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+
+# Mean slow-corner arrival at a list of macro clock pins
+proc mean_macro_arrival {pins} {
+    return [mean_arrival [lmap iterm $pins {expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}}]]
+}
+
+# Tap each memory clock gate into the register tree. A gate starts on the
+# input net of the register leaf nearest its macros. It moves up a level
+# while its macro pins come later than their registers, and takes delay
+# buffers in front while they come early. A gate drives its pins through a
+# buffer for each gap. ICGx5 alone gave the two 25 fF pins of a gap 145 ps
+# of slew at SS, and BUFx16f gives them under 60 ps.
+if {[dict size $memory_gates] > 0} {
+    set register_leaves [clock_leaves $memory_clock_root]
+    if {[llength $register_leaves] == 0} {
+        error "cts: no register leaf below [$memory_clock_root getName]"
+    }
+    set_propagated_clock [all_clocks]
+    set gate_delay_buffers 0
+    dict for {gate pins} $memory_gates {
+        $gate swapMaster [[ord::get_db] findMaster $memory_gate_cell]
+
+        # Group the pins by gap, one group within a gap width
+        set groups {}
+        foreach iterm $pins {
+            lassign [$iterm getAvgXY] found x y
+            set placed 0
+            set index 0
+            foreach group $groups {
+                lassign [lindex $group 0] group_x
+                if {abs($x - $group_x) < $memory_gap_width * [$block getDbUnitsPerMicron]} {
+                    lset groups $index 1 [concat [lindex $group 1] [list $iterm]]
+                    set placed 1
+                    break
+                }
+                incr index
+            }
+            if {!$placed} {
+                lappend groups [list [list $x $y] [list $iterm]]
+            }
+        }
+
+        # Place the gate amid its pins, and a buffer amid each gap's pins
+        set gate_net [[$gate findITerm GCLK] getNet]
+        set all_xs {}
+        set all_ys {}
+        set group_index 0
+        foreach group $groups {
+            set xs {}
+            set ys {}
+            foreach iterm [lindex $group 1] {
+                lassign [$iterm getAvgXY] found x y
+                lappend xs $x
+                lappend ys $y
+            }
+            lappend all_xs {*}$xs
+            lappend all_ys {*}$ys
+            set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+            set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+            buffer_loads $gate_net [lindex $group 1] $memory_gate_buffer \
+                "clkbuf_memory_[$gate getId]_$group_index" $x $y
+            incr group_index
+        }
+        $gate setLocation [expr {int([tcl::mathop::+ {*}$all_xs] / [llength $all_xs])}] \
+            [expr {int([tcl::mathop::+ {*}$all_ys] / [llength $all_ys])}]
+        $gate setPlacementStatus PLACED
+
+        # Start on the input net of the nearest register leaf
+        lassign [[$gate findITerm CLK] getAvgXY] found gate_x gate_y
+        set best ""
+        foreach leaf $register_leaves {
+            foreach driver [$leaf getITerms] {
+                if {[$driver isOutputSignal]} {
+                    lassign [$driver getAvgXY] found x y
+                    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+                    if {$best eq "" || $distance < $best_distance} {
+                        set best [$driver getInst]
+                        set best_distance $distance
+                    }
+                }
+            }
+        }
+        set tap [[$best findITerm A] getNet]
+        [$gate findITerm CLK] connect $tap
+        set registers [macro_registers $pins]
+        if {[llength $registers] == 0} {
+            error "cts: no register drives or takes the macros of [$gate getName]"
+        }
+
+        # Move up while late, then delay while early
+        estimate_parasitics -placement
+        set target [mean_pin_arrival $registers]
+        set arrival [mean_macro_arrival $pins]
+        puts [format "cts: %s on leaf input %s, macro pins %.1f ps, registers %.1f ps" \
+            [$gate getName] [$tap getName] $arrival $target]
+        set level 0
+        while {$arrival > $target + $memory_gate_window} {
+            set upper ""
+            foreach iterm [$tap getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set upper [[$iterm getInst] findITerm A]
+                }
+            }
+            if {$upper eq "" || $upper eq "NULL" || [$upper getNet] eq "NULL"} {
+                break
+            }
+            [$gate findITerm CLK] disconnect
+            [$gate findITerm CLK] connect [$upper getNet]
+            estimate_parasitics -placement
+            set upper_arrival [mean_macro_arrival $pins]
+            puts [format "cts: %s one level up on %s, macro pins %.1f ps, registers %.1f ps" \
+                [$gate getName] [[$upper getNet] getName] $upper_arrival $target]
+
+            # Stay below where the level above overshoots by more
+            if {$target - $upper_arrival > $arrival - $target} {
+                [$gate findITerm CLK] disconnect
+                [$gate findITerm CLK] connect $tap
+                estimate_parasitics -placement
+                break
+            }
+            set tap [$upper getNet]
+            set arrival $upper_arrival
+            incr level
+        }
+        set delays 0
+        while {$arrival < $target - $memory_gate_window && $delays < 8} {
+            set clock_pin [$gate findITerm CLK]
+            set tap_net [$clock_pin getNet]
+            lassign [$clock_pin getAvgXY] found x y
+            set buffer [buffer_loads $tap_net [list $clock_pin] $memory_gate_delay_buffer \
+                clkbuf_memory_delay_$gate_delay_buffers $x $y]
+            estimate_parasitics -placement
+            set delayed [mean_macro_arrival $pins]
+
+            # Take the buffer out again where it overshoots by more
+            if {abs($delayed - $target) > abs($arrival - $target)} {
+                set buffer_net [[$buffer findITerm Y] getNet]
+                $clock_pin disconnect
+                odb::dbInst_destroy $buffer
+                odb::dbNet_destroy $buffer_net
+                $clock_pin connect $tap_net
+                estimate_parasitics -placement
+                break
+            }
+            set arrival $delayed
+            incr gate_delay_buffers
+            incr delays
+        }
+        puts [format "cts: %-40s %d pins in %d gaps, tap %d levels up, %d delay buffers, macro pins %.1f ps, %d registers %.1f ps" \
+            [$gate getName] [llength $pins] [llength $groups] $level $delays $arrival [llength $registers] $target]
+    }
+    puts "cts: [dict size $memory_gates] memory clock gates tapped, $gate_delay_buffers delay buffers in front"
+}
 
 # Find the mean latency of the registers on one clock at the slow corner
 proc register_latency {clock} {
@@ -588,8 +787,24 @@ proc is_scan_input {iterm} {
 # Each chain keeps its registers and its order of first visits, and takes
 # every register of a leaf at its first visit.
 if {[info exists scan_regroup_by_leaf] && $scan_regroup_by_leaf} {
+    # Start each chain at its scan input port, or where the level names
+    # another start (the top's chains 0 to 7 leave P3 and then run through
+    # the top's registers)
+    set chain_heads {}
     for {set chain 0} {$chain < $scan_chains} {incr chain} {
-        set head [[$block findBTerm "scan_in\[$chain\]"] getNet]
+        lappend chain_heads "scan_in\[$chain\]"
+    }
+    if {[info exists scan_regroup_heads]} {
+        set chain_heads $scan_regroup_heads
+    }
+    for {set chain 0} {$chain < [llength $chain_heads]} {incr chain} {
+        set start [lindex $chain_heads $chain]
+        if {[string first / $start] >= 0} {
+            lassign [split $start /] inst_name pin_name
+            set head [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+        } else {
+            set head [[$block findBTerm $start] getNet]
+        }
         set tail_port [$block findBTerm "scan_out\[$chain\]"]
         set flops {}
         set net $head
@@ -609,18 +824,31 @@ if {[info exists scan_regroup_by_leaf] && $scan_regroup_by_leaf} {
             set net [[$inst findITerm QN] getNet]
         }
 
-        # Find the pin on the last register's output that leads to scan_out
+        # Find the input of the buffer that drives scan_out. The top's
+        # chains reach it through repeaters that also drive other loads, so
+        # the chain's new end joins that buffer and the repeaters keep
+        # their other loads.
         set tail ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-                set output [[[$iterm getInst] findITerm Y] getNet]
-                if {[lsearch [$output getBTerms] $tail_port] >= 0} {
-                    set tail $iterm
+        set reached 0
+        set stage_net [$tail_port getNet]
+        for {set depth 0} {$depth < 6 && !$reached} {incr depth} {
+            set driver ""
+            foreach iterm [$stage_net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
                 }
             }
+            if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+                break
+            }
+            if {$tail eq ""} {
+                set tail [$driver findITerm A]
+            }
+            set stage_net [[$driver findITerm A] getNet]
+            set reached [expr {$stage_net eq $net}]
         }
-        if {$tail eq ""} {
-            error "cts: chain $chain does not reach scan_out\[$chain\] through one buffer"
+        if {!$reached} {
+            error "cts: chain $chain does not reach scan_out\[$chain\] through buffers"
         }
 
         # Take the registers of each leaf at its first visit

@@ -82,6 +82,24 @@ set thread_count 8
 # Clock tree
 set sram_masters {fakeregfile_64x64}
 set clock_root_buffer BUFx12_ASAP7_75t_L
+# Memory clock gates, each with a buffer for each gap of macro clock
+# pins. The gate is tapped into the register tree where its macro pins
+# land within the window of their registers' mean latency.
+set memory_clock_gates {
+    {u_bank_a[01].u_macro rclk u_read_gate_a01.u_icg}
+    {u_bank_a[01].u_macro wclk u_write_gate_a01.u_icg}
+    {u_bank_a[23].u_macro rclk u_read_gate_a23.u_icg}
+    {u_bank_a[23].u_macro wclk u_write_gate_a23.u_icg}
+    {u_bank_b[01].u_macro rclk u_read_gate_b01.u_icg}
+    {u_bank_b[01].u_macro wclk u_write_gate_b01.u_icg}
+    {u_bank_b[23].u_macro rclk u_read_gate_b23.u_icg}
+    {u_bank_b[23].u_macro wclk u_write_gate_b23.u_icg}
+}
+set memory_gate_cell ICGx2_ASAP7_75t_L
+set memory_gate_buffer BUFx16f_ASAP7_75t_L
+set memory_gate_delay_buffer BUFx2_ASAP7_75t_L
+set memory_gate_window 5.0
+set memory_gap_width 30.0
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_cluster_size 24
 # Keep a leaf's registers within 20 um. At 40 um one leaf of the load

@@ -122,6 +122,22 @@ set legalize_displacement {120 130}
 # Clock tree
 set sram_masters {fakeram7_128x64}
 set clock_root_buffer BUFx12_ASAP7_75t_L
+# Memory clock gates, each with a buffer for each gap of macro clock
+# pins. The gate is tapped into the register tree where its macro pins
+# land within the window of their registers' mean latency.
+set memory_clock_gates {
+    {u_llr_ram_0.u_macro clk g_llr_gate?0?.u_gate.u_icg}
+    {u_llr_ram_1.u_macro clk g_llr_gate?0?.u_gate.u_icg}
+    {u_llr_ram_2.u_macro clk g_llr_gate?1?.u_gate.u_icg}
+    {u_llr_ram_3.u_macro clk g_llr_gate?1?.u_gate.u_icg}
+    {u_hd_ram_0.u_macro clk g_hd_gate?0?.u_gate.u_icg}
+    {u_hd_ram_1.u_macro clk g_hd_gate?1?.u_gate.u_icg}
+}
+set memory_gate_cell ICGx2_ASAP7_75t_L
+set memory_gate_buffer BUFx16f_ASAP7_75t_L
+set memory_gate_delay_buffer BUFx2_ASAP7_75t_L
+set memory_gate_window 5.0
+set memory_gap_width 30.0
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_cluster_size 24
 set block_masters {stc_partition}
@@ -137,6 +153,17 @@ set clock_split_distance 75
 # below its latest, about one delay buffer (BUFx4, 23 ps at the slow
 # corner). The port skew limit is 44.4 ps either side of the mean.
 set clock_leaf_window 20
+# Stitch each scan chain's top registers leaf by leaf. Placement threads
+# them in serpentine bands, and every shift path into a register of
+# another leaf took hold buffers at the tree: 514 of the top's hold misses
+# at FF before repair were such shifts, 37 ps of clock apart on average
+# (hold-buffers-1).
+set scan_regroup_by_leaf 1
+set scan_regroup_heads {}
+for {set chain 0} {$chain < 8} {incr chain} {
+    lappend scan_regroup_heads "u_partition_3/scan_out\[$chain\]"
+}
+lappend scan_regroup_heads "scan_in\[8\]"
 set hold_margin 5.0
 
 # Routing
