@@ -117,3 +117,12 @@ max = 200
 [[goal]]
 figure = "cells_moved"
 max = 200
+
+# Power is averaged over the part of the workload run in which the window
+# holds eight channel blocks: from the phase at position 2 of pass 8 to the
+# end of the phase that loads B(24), 5,032 cycles (power-window-1). Start-up,
+# the stall before the flush and the flush itself are left out, because
+# gated memory clocks make them read as savings.
+[power]
+from_ns = 2034.477
+to_ns = 6507.925

@@ -85,3 +85,12 @@ what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]",
     "apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "the registers are word-aligned and use only bits 1 and 0 of the write data"
+
+# Power is averaged over the part of the workload run in which the window
+# holds eight channel blocks: from the phase at position 2 of pass 8 to the
+# end of the phase that loads B(24), 5,032 cycles (power-window-1). Start-up,
+# the stall before the flush and the flush itself are left out, because
+# gated memory clocks make them read as savings.
+[power]
+from_ns = 2034.477
+to_ns = 6507.925

@@ -96,3 +96,12 @@ reason = "the registers are word-aligned and use only bits 1 and 0 of the write 
 [frozen]
 start = "build/stc_slice/final.def"
 keep = ["netlist", "placement", "clock_tree", "pins", "pin_order", "outline"]
+
+# Power is averaged over the part of the workload run in which the window
+# holds eight channel blocks: from the phase at position 2 of pass 8 to the
+# end of the phase that loads B(24), 5,032 cycles (power-window-1). Start-up,
+# the stall before the flush and the flush itself are left out, because
+# gated memory clocks make them read as savings.
+[power]
+from_ns = 2034.477
+to_ns = 6507.925
