@@ -92,6 +92,58 @@ each way, and every corner reads the same typical model. Each timing model
 is therefore an estimate on every path through an SRAM, and the manifest
 marks it so. The GDS holds no layout for these SRAM cells.
 
+Partition views and flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's timing models are nominal. ``write_timing_model`` applies
+no derate, so the slice's 5% derates act on each arc of a view as a
+whole. An output arc holds the late path only, and an input's setup and
+hold times leave out the partition's on-chip variation. In release 1.0
+each output arc also counts the load of the partition's constraints
+(40 fF at the drain and ring outputs, 8 fF at the others) on top of the
+load that the slice puts on the pin, and the clock port is characterized
+with an ideal edge, where the slice's tree brings 39 to 50 ps at FF and
+46 to 60 ps at SS. The slice's sign-off therefore reads the paths through
+partition pins differently from flat timing. On the databases of
+``release-run-5`` the differences were as follows (``flat-view-1``, slack
+on the views less slack in flat timing, so a positive figure is slack that
+sign-off reads above flat timing).
+
+=============================  ========  ========  =========  =========
+partition pins                 hold, FF  hold, SS  setup, FF  setup, SS
+=============================  ========  ========  =========  =========
+``drain_`` outputs (per path)  +22.7 ps  +41.9 ps  +1.5 ps    -5.9 ps
+ring links                     +34.6 ps  +62.3 ps  +11.8 ps   +7.1 ps
+``stat_``, ``scan_out``        +13.7 ps  +28.6 ps  +3.5 ps    -5.4 ps
+``load_``, ``ctrl_``,          +12.5 ps  +21.4 ps  +56.9 ps   +52.2 ps
+``rst_n``
+``scan_in``                    -7.7 ps   -11.1 ps  +38.1 ps   +51.8 ps
+=============================  ========  ========  =========  =========
+
+The drain row is the largest difference over all 256 drain paths. The
+other rows compare the worst slack of each group in the two analyses,
+which may lie on different paths. Keep these figures as margin when you
+read the slice's sign-off at partition pins, or time the slice flat
+(``flow/flat/run.sh``). Flat timing is the reference across the
+hierarchy, and in ``release-run-5`` it passes with +47.0 ps of hold at FF
+on the drain paths.
+
+Each drain difference is mostly the sum of three terms. On P1's
+``drain_data[48]``, whose hold failed the slice's sign-off in
+``release-run-3``, they account for the 18.0 ps at FF. The 40 fF counted
+under the slice's 2.19 fF make the view's arc 18.1 ps late (234.0 against
+215.9 ps, nominal), which the slice's early derate turns into 17.2 ps of
+slack. The late path that stands in for the early one adds 6.4 ps
+(0.95 x 6.8 ps of nominal spread). The ideal clock edge takes 5.7 ps off,
+because P1's first clock buffer is slower on the slice's 38.9 ps edge.
+
+A change of ``flow/views.tcl`` that takes the constraints' loads off the
+outputs and gives ``clk`` a real transition was tried in ``flat-view-1``.
+It cut the drain hold difference to +8.4 ps at FF, but the ring links' setup
+at SS became 44.9 ps optimistic, because the 40 fF had hidden the receiving
+partition's input checks, which leave out its on-chip variation. The views
+are therefore written as before, and the margins above stand.
+
 Constraints
 ~~~~~~~~~~~
 
