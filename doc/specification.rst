@@ -443,17 +443,28 @@ which it is read or written. A fakeregfile_64x64 spends 2.69 pJ at each
 clocked pin in every cycle, whether it is accessed or not, which made its
 clocks about 6 mW of each register file's 6.2 mW in release 1.0.
 
-================================  ===================================  ==========================================
-gate                              clock pins                           enable
-================================  ===================================  ==========================================
-``u_read_gate_a01``, ``_a23``     ``rclk`` of slot A's banks 0 and 1,  the slot's read enable (``decode_read |
-``u_read_gate_b01``, ``_b23``     or 2 and 3, and likewise in slot B   drain_read``), which every bank shares
-``u_write_gate_a01``, ``_a23``    ``wclk`` of the same two banks       OR of the two banks' write enables
-``u_write_gate_b01``, ``_b23``
-``g_llr_gate[0]``, ``[1]``        ``clk`` of the intake buffer's two   ``llr_ram_enable[0]`` or ``[1]``
-                                  SRAMs
-``g_hd_gate[0]``, ``[1]``         ``clk`` of one output buffer SRAM    ``hd_ram_enable[0]`` or ``[1]``
-================================  ===================================  ==========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - gate
+     - clock pins
+     - enable
+   * - ``u_read_gate_a01``, ``u_read_gate_a23``, ``u_read_gate_b01``,
+       ``u_read_gate_b23``
+     - ``rclk`` of banks 0 and 1, or 2 and 3, of the slot
+     - the slot's read enable (``decode_read | drain_read``), which its
+       four banks share
+   * - ``u_write_gate_a01``, ``u_write_gate_a23``, ``u_write_gate_b01``,
+       ``u_write_gate_b23``
+     - ``wclk`` of the same two banks
+     - OR of the two banks' write enables
+   * - ``g_llr_gate[0]``, ``g_llr_gate[1]``
+     - ``clk`` of the intake buffer's two SRAMs
+     - ``llr_ram_enable[0]`` or ``[1]``
+   * - ``g_hd_gate[0]``, ``g_hd_gate[1]``
+     - ``clk`` of one output buffer SRAM
+     - ``hd_ram_enable[0]`` or ``[1]``
 
 A pair of facing banks shares its gates because both banks' clock pins lie
 in the pair's pin gap. The four banks of a slot share one read enable, and
@@ -498,6 +509,44 @@ balancing sees the gates' load on the tree. A flow check after the tree
 traces every macro clock pin back through buffers and fails unless it reaches
 the gate that the flow settings name for that pin, with that gate clocked
 from the ``clk`` port and enabled from logic.
+
+Memory clock gate timing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tight paths of a gated macro are at its data pins, not at the gate's
+enable. The enables come from the same registers and logic as ``ren_in``
+and ``wen_in``, and the gate samples them about 75 ps before the macro pins
+see the clock edge, which the enables' slack covers. Two terms of the gate
+work against the macro pins, against margins of +5.17 ps setup at SS and
++2.79 ps hold at FF in the partition of release 1.0 (+0.50 ps hold at FF in
+the ECO partition).
+
+The first term is the gate's delay in series. A gate hung on a leaf would
+put its own delay and its buffer's after the leaf's latency, about 50 ps at
+FF, and every macro input would lose that much hold against the macro's
+50 ps hold time. The tap removes the term: the gate and its buffer stand in
+for the two tree levels below the tap. On the trial tree of
+``partition-gates-3`` at SS, the tap net's driver switches at 199 ps, the
+gate's clock pin sees the edge at 212 ps, the gate adds 28 ps and the buffer
+with its wire 48 ps, and the macro pins land at 287 to 291 ps, against 290 to
+297 ps for their registers.
+
+The second term is on-chip variation on the clock path that a macro pin
+and its registers do not share. The paths part at the tap net, and sign-off
+derates each side by 5%, late on one side and early on the other. With
+``U_m`` the macro side below the tap and ``U_r`` the register side, the
+loss on a setup or hold check at a macro pin is
+
+    ``0.05 x (U_m + U_r)``
+
+For a register on the tap net's own branch, ``U_m`` is about 89 ps and
+``U_r`` about 95 ps at SS, so the loss is about 9.2 ps at SS and, with
+delays about half as long, about 4.6 ps at FF. The buffer of release 1.0,
+driven from the leaf's input, left one stage on each side, about 4.3 ps at
+SS. Registers on another branch part from the macro higher up, at the
+net above the tap, and lose about 2 ps more. The routed repair holds these
+paths with the same margins as every other path, and the figures below are
+the routed partition's.
 
 Test
 ----
@@ -942,6 +991,166 @@ a partition, at the top     16 mW of SRAM plus the partition's logic power,
 The top's analysis must fail if any partition carries no load. Without a
 power entry for ``stc_partition``, the top computes its drop as though the
 partitions drew nothing and meets its 1.5% share only on paper.
+
+Memory clock power
+~~~~~~~~~~~~~~~~~~
+
+Each SRAM clock pin takes an edge only in the cycles in which its gate is
+enabled (section Memory clock gates). A partition has eight gates, a read
+and a write gate for each pair of facing banks, and the top has four. The
+macros' Liberty (typical, 0.7 V) gives each clock pin 1.345 pJ on the rising
+and 1.345 pJ on the falling edge at any slew, 2.69 pJ a cycle, which is
+3.026 mW at 1.125 GHz when the pin is clocked in every cycle. Each macro
+leaks 128.9 uW. The duty ``d`` of a gate is the share of ``clk`` cycles in
+which its enable is high, and a macro's Liberty power is then
+
+* ``3.026 mW x (d_read + d_write) + 0.129 mW`` for a fakeregfile_64x64, with
+  the duties of its pair's read and write gates,
+* ``3.026 mW x d + 0.129 mW`` for a fakeram7_128x64.
+
+Ungated, as in release 1.0, this is 6.18 mW and 3.16 mW. The energy of the
+data and enable pins is left out. The power that the analysis adds to each
+macro (2.0 mW and 2.5 mW, see the table above) does not depend on the clock
+and stays.
+
+Access schedule
+~~~~~~~~~~~~~~~
+
+The duties follow from the window schedule. A gate is enabled in every
+cycle of each access below.
+
+=========================================  ================================  =========
+access                                     enabled gates                     cycles
+=========================================  ================================  =========
+decode reads of a pair                     both read gates of the row slot   128
+                                           and of the column slot
+writeback of a pair                        both write gates of each of its   128
+                                           slots that holds ``DATA``
+drain of a ``DATA`` slot in a load phase   both read gates of that slot      64
+load of a channel block                    each write gate of that slot      96
+load of ``B(0)``                           both write gates of slot 0        64
+load engine reading a block                its intake buffer's gate          128
+``llr_`` beats of a block                  its intake buffer's gate          128
+drained block, written and then sent       its output buffer's gate          128
+=========================================  ================================  =========
+
+A load writes the two tiles of beat ``n`` (0 to 127) to banks
+``n[4:3] + 2 n[0]`` and the next one, modulo 4. In 64 beats both tiles go to
+one pair of banks, and in the other 64 they straddle both pairs, so each
+pair's write gate is enabled in 96 of the load's 128 cycles. Decode reads,
+drains, writebacks and the constant fill of ``B(0)`` act on all four banks
+of a slot at once, so a slot's two read gates have equal duties, and so do
+its two write gates.
+
+At positions 0, 1 and 3 the pair whose row slot is ``next_slot`` is left
+out, and at position 2 none is, so a full window decodes 3, 3, 4 and 3 pairs
+in its four phases. Over the eight passes in which ``next_slot`` goes once
+round the ring, each slot is then read in 13 of 16 phases, drained once and
+loaded once. A read gate's duty is (13 x 128 + 64) / 2,368 = 72.97% and a
+write gate's (13 x 128 + 96) / 2,368 = 74.32%. A block passes through an
+intake buffer in 256 cycles and an output buffer in 128, and the buffers take
+alternate blocks, so their gates are enabled for 43.2% and 21.6% of the
+cycles.
+
+Block ``j`` goes to intake buffer ``(j - 1) mod 2``, and the ``n``-th
+drained block to output buffer ``n mod 2``. The workload sends ``llr_``
+beats without a gap and holds ``hd_ready`` high, so a freed intake buffer is
+refilled at once and a drained block is sent in the phase of its drain.
+
+In the ECO revision a slot's write gates stay closed for a pair's four
+writeback cycles when both of the pair's codewords skip the writeback.
+
+Workload figures
+~~~~~~~~~~~~~~~~
+
+The ``+test=workload`` run decodes 24 blocks from reset through the flush in
+11,238 cycles, 66 phases and the idle cycles around them. Counting the
+start-up phase as pass 0, the window is full from pass 8, which starts at
+position 2 once ``B(7)`` is in slot 7, to pass 24, which loads ``B(24)``,
+34 phases or 5,032 cycles. The window is not a whole number of turns of
+``next_slot``, so some gates fall below the steady figures there. In the
+full window the reference model finds 1,921 of 3,552 codeword pairs (54.1%)
+with both codewords skipped in the ECO revision, and 2,656 of 4,992 over the
+whole run.
+
+The table gives the duties of every gate. The rows of the read gates and the
+top's gates hold for both revisions. A simulation of the gated RTL of both
+revisions counted the same enabled cycles at every gate (``power-window-1``).
+
+=========================================  ==========  ==========  ==========  ==========
+gates                                      whole run   whole run,  window      window,
+                                                       ECO                     ECO
+=========================================  ==========  ==========  ==========  ==========
+read gates of every slot but P0 slot A     46.13%      46.13%      73.77%      73.77%
+and P3 slot B
+read gates of P0 slot A and P3 slot B      46.13%      46.13%      71.22%      71.22%
+write gates of P0 slot A                   40.15%      21.00%      71.86%      36.41%
+write gates of P0 slot B                   46.98%      24.06%      75.04%      39.11%
+write gates of P1 slot A                   46.98%      25.45%      75.04%      38.71%
+write gates of P1 slot B                   46.98%      26.20%      75.04%      38.71%
+write gates of P2 slot A                   46.98%      23.60%      75.04%      36.57%
+write gates of P2 slot B                   46.98%      21.04%      75.04%      34.26%
+write gates of P3 slot A                   46.98%      21.53%      75.04%      34.98%
+write gates of P3 slot B                   46.98%      22.10%      72.50%      32.83%
+``g_llr_gate[0]``                          27.34%      27.34%      38.16%      38.16%
+``g_llr_gate[1]``                          27.34%      27.34%      43.24%      43.24%
+``g_hd_gate[0]``, ``[1]``                  13.67%      13.67%      20.35%      20.35%
+=========================================  ==========  ==========  ==========  ==========
+
+Sign-off measures P0 and counts its figure for every partition at the
+slice. The predicted figures below are release 1.0's measured sign-off
+power on the same run and window, less the Liberty power that the gates
+save. The gates' own cells and any change in the logic are not included.
+
+=================================  ==========  ==========  ==========  ==========
+figure (mW)                        whole run   whole run,  window      window,
+                                               ECO                     ECO
+=================================  ==========  ==========  ==========  ==========
+P0 register files, Liberty         22.75       17.65       36.36       27.72
+top SRAMs, Liberty                 4.91        4.91        6.93        6.93
+``stc_partition``, release 1.0     75.62       75.63       79.35       79.32
+``stc_partition``, gated           48.92       43.83       66.26       57.59
+``stc_slice``, release 1.0         341.88      341.91      358.05      357.94
+``stc_slice``, gated               221.04      200.70      293.71      259.03
+=================================  ==========  ==========  ==========  ==========
+
+Ungated, P0's eight register files draw 49.45 mW and the top's six SRAMs
+18.93 mW. The register files of P1 to P3 draw 23.57 mW, 17.48 to 18.45 mW,
+36.44 to 37.06 mW and 26.79 to 28.26 mW, in the table's order. Counted with
+each partition's own register files instead of P0's, the gated slice comes
+to 223.52, 201.27, 295.17 and 258.38 mW.
+
+You reproduce the schedule and the figures with::
+
+    python3 model/access_schedule.py
+
+It runs the reference model of both revisions on the workload case and
+stops unless each output equals the case's expected hard decisions and both
+runs have the same phases. It prints every pass with each gate's enabled
+cycles, then each gate's cycles and duty, each memory's Liberty power and the
+totals. It reads the clock energy and leakage from the macros' Liberty under
+``$FLOW_HOME/platforms/asap7/lib/NLDM`` and stops if a table is missing.
+
+Power window
+~~~~~~~~~~~~
+
+Sign-off's power check averages the whole workload run by default, start-up
+and flush included. To judge the full window alone, you set the run's time
+window under ``[power]``, in ns from the start of the simulation:
+
+.. code-block:: toml
+
+    [power]
+    from_ns = 2034.477
+    to_ns = 6507.925
+
+The first time is the clock edge at which the window sequencer issues the
+phase at position 2 of pass 8, and the second lies 5,032 cycles later, at the
+end of the phase that loads ``B(24)``. The simulated clock has a period of
+0.889 ns, since the bench rounds its half periods to 1 ps. After that phase
+the window stalls for 381 cycles at position 0 until the flush is requested,
+and the first phase with an empty load starts at 6,846.634 ns. The stall is
+left out, because nothing is accessed in it.
 
 Partition grid
 ~~~~~~~~~~~~~~
