@@ -266,6 +266,10 @@ proc endpoint_group {endpoint starts} {
         }
         gate -
         register {
+            if {$kind eq "gate" && $pin eq "ENA"} {
+                set unit [expr {[regexp {u_(read|write)_gate_|g_(llr|hd)_gate} $name] ? "memory clocks" : "logic clocks"}]
+                return [list 1 "gate enables" $unit]
+            }
             if {$pin in {SI SE}} {
                 set unit [register_unit $name]
                 return [expr {$unit eq "" ? {} : [list 2 "scan" $unit]}]
@@ -355,7 +359,7 @@ puts $header
 set keys [lsort -unique [lmap entry [dict keys $table] {lindex $entry 0}]]
 set totals {}
 set classified 0
-foreach group {"load bus" "control" "ring" "scan" "drain" "SRAM inputs" "own registers"} {
+foreach group {"load bus" "control" "ring" "scan" "drain" "SRAM inputs" "gate enables" "own registers"} {
     foreach key [lsort -index 1 [lsearch -all -inline -index 0 -exact $keys $group]] {
         set line [format "%-16s %-22s" $group [lindex $key 1]]
         set sum 0

@@ -126,12 +126,12 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 # pins. The gate is tapped into the register tree where its macro pins
 # land within the window of their registers' mean latency.
 set memory_clock_gates {
-    {u_llr_ram_0.u_macro clk g_llr_gate?0?.u_gate.u_icg}
-    {u_llr_ram_1.u_macro clk g_llr_gate?0?.u_gate.u_icg}
-    {u_llr_ram_2.u_macro clk g_llr_gate?1?.u_gate.u_icg}
-    {u_llr_ram_3.u_macro clk g_llr_gate?1?.u_gate.u_icg}
-    {u_hd_ram_0.u_macro clk g_hd_gate?0?.u_gate.u_icg}
-    {u_hd_ram_1.u_macro clk g_hd_gate?1?.u_gate.u_icg}
+    {u_llr_ram_0.u_macro clk g_llr_gate*0*.u_gate.u_icg}
+    {u_llr_ram_1.u_macro clk g_llr_gate*0*.u_gate.u_icg}
+    {u_llr_ram_2.u_macro clk g_llr_gate*1*.u_gate.u_icg}
+    {u_llr_ram_3.u_macro clk g_llr_gate*1*.u_gate.u_icg}
+    {u_hd_ram_0.u_macro clk g_hd_gate*0*.u_gate.u_icg}
+    {u_hd_ram_1.u_macro clk g_hd_gate*1*.u_gate.u_icg}
 }
 set memory_gate_cell ICGx2_ASAP7_75t_L
 set memory_gate_buffer BUFx16f_ASAP7_75t_L
