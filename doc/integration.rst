@@ -361,6 +361,63 @@ built by the ECO stage from the base revision's routed partition
 (``make eco REVISION=eco``), and its slice is the base top with the ECO
 partition's views and GDS (``release-run-1``).
 
+Power and error rate of the revisions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+You choose between the revisions on power and on the decoded error rate, so
+both are given here. In release 1.0 every memory clock ran in every cycle,
+and the two revisions drew the same power (75.62 and 75.63 mW a partition,
+``release-run-5``). Release 1.1 gates the memory clocks, so that a skipped
+writeback also skips its write clock edges. The prediction for the full
+window of the sustained workload is 66.26 mW a partition for the base
+revision and 57.59 mW for the ECO revision (specification, section Memory
+clock power). The measured figures follow with the release 1.1 build.
+
+The error rates come from the reference model (``error-rate-1``). Both
+revisions decode the same channel values, streams of 24 blocks with a flush
+after each, at ``LIST_SIZE`` 8, on an AWGN channel with 4-bit quantization
+at scale 1.0. The BER counts the payload bits of ``hd_data`` (bits 55 to 0)
+of every block. The intervals are 95% intervals with the stream as the unit,
+because the errors of a block come in bursts and the blocks of a stream are
+coupled. The difference is taken stream by stream on the same noise.
+
+==========  ===================  ===================  ===========================
+Eb/N0 (dB)  base BER             ECO BER              ECO - base
+==========  ===================  ===================  ===========================
+4.00        1.44e-02             1.44e-02             -8.8e-05
+            (1.38 to 1.51e-02)   (1.38 to 1.49e-02)   (-3.5e-04 to +1.7e-04)
+4.25        6.21e-03             6.14e-03             -6.6e-05
+            (5.71 to 6.71e-03)   (5.67 to 6.61e-03)   (-1.5e-04 to +2.9e-05)
+4.50        1.33e-03             1.37e-03             +4.0e-05
+            (1.26 to 1.41e-03)   (1.30 to 1.45e-03)   (+2.6e-05 to +5.5e-05)
+4.75        2.14e-04             2.26e-04             +1.2e-05
+            (2.00 to 2.28e-04)   (2.11 to 2.40e-04)   (+8.4e-06 to +1.6e-05)
+5.00        6.51e-05             6.58e-05             +7.0e-07
+            (6.07 to 6.99e-05)   (6.13 to 7.05e-05)   (-4.4e-08 to +1.4e-06)
+5.25        2.62e-05             2.66e-05             +3.9e-07
+            (2.47 to 2.78e-05)   (2.50 to 2.82e-05)   (+1.6e-07 to +6.3e-07)
+5.50        1.20e-05             1.19e-05             -5.8e-08
+            (1.05 to 1.36e-05)   (1.04 to 1.35e-05)   (-2.2e-07 to +5.8e-08)
+==========  ===================  ===================  ===========================
+
+At the workload's 4.5 dB the ECO revision's BER is 3.0% higher than the base
+revision's, and at 4.75 dB 5.5% higher. Below 4.5 dB it is slightly lower,
+and from 5.0 dB up the two are within 1.5%, within the intervals except at
+5.25 dB. At 5.5 dB only 14 bits decoded differently, which is too few to
+compare the revisions there.
+
+From 4.75 dB up most errors fall in the last two blocks before a flush,
+because the last block's bits are covered by one component code only. In a
+long stream the rate is lower and the revisions differ more. Over blocks
+``B(4)`` to ``B(21)`` the BER at 4.75 dB is 7.29e-05 (base) against 8.29e-05
+(ECO), and at 5.0 dB 4.46e-06 against 5.02e-06. You should therefore flush
+no more often than your frame structure needs.
+
+The model is tied to the design through the test cases. They are
+regenerated from it byte for byte, and the slice bench checks the RTL of
+both revisions against them beat for beat. That covers the bench's blocks
+only, and not the blocks of this run.
+
 Sign-off status
 ---------------
 
