@@ -81,16 +81,28 @@ $(BUILD)/final.odb: $(BUILD)/routed.odb $(SDC) flow/eco_timing.tcl flow/route_ch
 
 endif
 
+# Router's check of the database that the stream-out reads: the level's
+# own, the ECO partition's, and for the ECO slice the base top's. The
+# router's own count at the end of a reroute can carry markers of an
+# attempt that stopped (router-check-1), so the saved database is checked
+# afresh, and a violation stops the build.
+.PHONY: route-check
+route-check: $(GDS_SOURCE)/reports/route_check.rpt
+
+$(GDS_SOURCE)/reports/route_check.rpt: $(GDS_SOURCE)/final.odb flow/check_route.tcl
+	@mkdir -p $(GDS_SOURCE)/reports $(GDS_SOURCE)/logs
+	BUILD_DIR=$(GDS_SOURCE) $(OPENROAD) flow/check_route.tcl 2>&1 | tee $(GDS_SOURCE)/logs/check_route.log
+
 # Stream-out with the cell, SRAM and partition layouts
 GDS_LEFS = $(shell LEVEL=$(LEVEL) tclsh flow/gds_inputs.tcl lefs)
 GDS_FILES = $(shell PARTITION_GDS=$(PARTITION_BUILD)/final.gds LEVEL=$(LEVEL) tclsh flow/gds_inputs.tcl gds)
-$(BUILD)/final.gds: $(GDS_SOURCE)/final.odb flow/gds.py flow/gds_inputs.tcl $(if $(filter stc_slice,$(LEVEL)),$(PARTITION_BUILD)/final.gds)
+$(BUILD)/final.gds: $(GDS_SOURCE)/final.odb $(GDS_SOURCE)/reports/route_check.rpt flow/gds.py flow/gds_inputs.tcl $(if $(filter stc_slice,$(LEVEL)),$(PARTITION_BUILD)/final.gds)
 	GDS_TOP=$(LEVEL) GDS_DEF=$(GDS_SOURCE)/final.def GDS_OUT=$@ GDS_TECH=$(shell LEVEL=$(LEVEL) tclsh flow/gds_inputs.tcl tech) \
 		GDS_LEFS="$(GDS_LEFS)" GDS_FILES="$(GDS_FILES)" GDS_ALLOW_EMPTY="fake.*" \
 		$(PYTHON_EXE) flow/gds.py 2>&1 | tee $(BUILD)/logs/gds.log
 
 # Abstract and timing views of the routed database, one corner a session
-$(BUILD)/views/$(LEVEL).lef: $(BUILD)/final.odb $(SDC) flow/views.tcl
+$(BUILD)/views/$(LEVEL).lef: $(BUILD)/final.odb $(GDS_SOURCE)/reports/route_check.rpt $(SDC) flow/views.tcl
 	@mkdir -p $(BUILD)/views
 	VIEW_CORNER=fast $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_fast.log
 	VIEW_CORNER=typical $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_typical.log
