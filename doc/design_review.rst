@@ -319,3 +319,76 @@ planned has not run yet.
      - ``--release`` is run and recorded only where every level passes.
        Otherwise the release goes out as SIGNOFF OPEN with its rows listed.
      - The release record states which of the two applied.
+
+Findings on the release 1.0 build
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - ``release-run-5`` started from a clone of 54dd7cc, was brought to
+       three later commits during the run, and had file dates set back so
+       that make would not rebuild. Its figures were not one clean build
+       of the tagged commit.
+     - medium
+     - A release's figures come from one ``make signoff`` on an unmodified
+       clean clone of the commit that its tag names, started with
+       ``build/`` empty. The README's Release section states the cloned
+       commit, the start and end times and the thread counts.
+     - The release 1.1 record: planned.
+   * - F2
+     - The partition's routed repair ended with the router reporting 51
+       violations on 33 nets, which sign-off did not find, and 50 of them
+       were never traced.
+     - medium
+     - All 51 traced: none is in the final database. They are the markers
+       of a reroute attempt that stopped on a pin without access and were
+       carried through the later attempts. The flow's ``route-check``
+       stage checks the saved database with the router's own checker and
+       fails the build on any violation.
+     - ``router-check-1``: 0 on release 1.0's partition, ECO partition and
+       top, and it failed on two copies with an M3 short added.
+   * - F3
+     - The top held about 2,000 hold buffers and each partition 1,506,
+       never traced to their paths.
+     - medium
+     - Counted by endpoint group at both levels
+       (``flow/checks/hold_buffers.tcl``) and each large group traced to
+       its cause. The top's view hold raise goes from a quarter to a tenth
+       and its chains are reordered by clock leaf. The register files'
+       clock pins are landed on their registers by the memory clock gates'
+       tap.
+     - ``hold-buffers-1`` (top at global route 2,234 to 1,526) and
+       ``partition-gates-3`` (partition register file inputs 121 to 0 at
+       the clock tree). The partition's decoder buffers are open.
+   * - F4
+     - The port bench's check that ``scan_out`` reads 0 was removed, and no
+       test checked the RTL's tie-off.
+     - low
+     - A new bench checks ``scan_out`` at both levels on the RTL in every
+       cycle, before and through reset, in traffic and with ``scan_en``
+       toggling.
+     - ``scan-out-test``: passes on the RTL, and fails on six mutants that
+       drive ``scan_out`` from logic.
+   * - F5
+     - Flat timing at FF read the partitions' drain outputs about 13 ps
+       worse than the partition's timing view, untraced.
+     - medium
+     - Traced to the 40 fF of the partition's constraints left under the
+       view's output tables, the late path standing in for the early one
+       and the ideal clock edge at the view. The margins per group of
+       partition pins are stated in the integration notes.
+     - ``flat-view-1``.
+   * - F6
+     - The README's Release table gave ``signoff run`` at the slice levels
+       from a run whose record check had failed first.
+     - low
+     - The release 1.1 table gives each level's count from its own run.
+     - The release 1.1 record: planned.
