@@ -673,14 +673,22 @@ if {[info exists gate_balance_buffer]} {
         }
     }
     set gated [lsort -unique $gated]
+
+    # Name the ungated registers as the database does. The timer drops the
+    # escapes of bus indices (command_mode[0] for command_mode\[0\]), and
+    # a match on its names missed 3,506 of the 3,507 gated registers,
+    # so the target was the mean of every register and rose with each
+    # branch that was delayed.
     set ungated {}
     foreach pin [all_registers -clock_pins -edge_triggered] {
-        set name [get_full_name $pin]
-        set master [get_property [get_cells -of_objects $pin] ref_name]
+        set iterm [sta::sta_to_db_pin $pin]
+        set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        set master [[[$iterm getInst] getMaster] getName]
         if {[lsearch -sorted -exact $gated $name] < 0 && $master ni $sram_masters} {
             lappend ungated $name
         }
     }
+    puts "cts: [llength $gated] registers behind [dict size $gates] clock gates, [llength $ungated] ungated"
     set balance_buffers 0
     for {set step 0} {$step < 12} {incr step} {
         set target [mean_arrival $ungated]
