@@ -28,7 +28,7 @@ PARTITION_VIEW_FILES := $(PARTITION_BUILD)/views/stc_partition.lef \
 	$(PARTITION_BUILD)/views/stc_partition_fast.lib
 LEVEL_VIEWS := $(if $(filter stc_slice,$(LEVEL)),$(PARTITION_VIEW_FILES))
 
-.PHONY: synth floorplan pdn place cts grt route gds views ci ci-flow ci-model ci-scan-out ci-early clean
+.PHONY: synth floorplan pdn place cts grt route gds views ci ci-flow ci-model ci-scan-out ci-memory-gates ci-early clean
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -148,7 +148,11 @@ ci-early: ci-flow
 ci-scan-out:
 	tests/unit/run_scan_out.sh
 
-ci: ci-model ci-scan-out
+# Memory clock gates at both levels on the RTL
+ci-memory-gates:
+	tests/unit/run_memory_gates.sh
+
+ci: ci-model ci-scan-out ci-memory-gates
 	$(MAKE) -j 3 ci-function-stc_partition ci-function-stc_slice ci-early
 
 clean:

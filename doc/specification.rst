@@ -468,15 +468,21 @@ clocks about 6 mW of each register file's 6.2 mW in release 1.0.
 
 A pair of facing banks shares its gates because both banks' clock pins lie
 in the pair's pin gap. The four banks of a slot share one read enable, and
-their write enables differ only while a load fills the slot, so a gate for
-each bank would save nothing more. A gate for the whole slot was tried first:
+their write enables differ only while a load fills the slot. A load beat
+writes two neighbouring banks, and in half of the beats only one bank of a
+pair, so the other bank of that pair takes a write clock edge without a
+write. That is 128 edges a block, 1.9% of the write clock edges in the base
+revision and 3.7% in the ECO revision (``memory-gates-test``), which a gate
+for each bank would save at the cost of eight more gates and their
+buffers. A gate for the whole slot was tried first:
 its pins lie in two gaps 48 um apart, so it needed a buffer in each gap after
 a 50 um wire, and the path from the tree to the macro pins took about 115 ps,
 which put the tap two levels above the leaves.
 
-The enable of a gate is the same logic that drives the macro's ``ren_in``,
-``wen_in`` or ``ce_in``, so a clock edge reaches a macro exactly in the
-cycles in which it acts. The macros hold their read data in a cycle without a
+The enable of a gate is the OR of the ``ren_in``, ``wen_in`` or ``ce_in``
+of the macros that it serves, so a clock edge reaches a read port or a top
+SRAM exactly in the cycles in which it acts, and a write port in those
+cycles and in the load beats that write only its facing bank. The macros hold their read data in a cycle without a
 read, and no logic reads ``rdata_out`` or ``rd_out`` outside the cycle after
 its read, so gating the read clock changes no behaviour. In the ECO revision a
 pair's write gate stays closed for the writeback cycles in which both
