@@ -270,3 +270,42 @@ the workload``), because its partition had no clock in the slice bench's
 workload run; the port bench's clock now runs when the bench is idle, and
 its partition then stays in reset.
 
+The RTL's tie of ``scan_out`` is checked again since release 1.1, by a
+bench of its own on the RTL (``scan-out-test``), which fails on six
+mutants that drive ``scan_out`` from logic.
+
+Release 1.1: memory clock gates
+-------------------------------
+
+``signoff run signoff/LEVEL.toml --only lock,design,bench,coverage,mutants
+-j 3`` at both levels on the RTL of commit 83ba99c, which gates every SRAM
+clock by its accesses. Both levels pass their bars. The bench is release
+1.0's, unchanged.
+
+=============  ===========================================  =======
+level          survivors                                    verdict
+=============  ===========================================  =======
+stc_partition  16, 90, 93, 97                               PASS
+stc_slice      10, 28, 92, 97, 98, 103                      PASS
+=============  ===========================================  =======
+
+Three survivors sit in a memory clock gate's enable::
+
+    survivor 93 (control): rtl/stc_partition.sv:302: u_write_gate_b01.en stuck at 1
+    survivor 10 (all): rtl/stc_partition.sv:309: u_partition_0.u_read_gate_b23.en stuck at 1
+    survivor 97 (control): rtl/stc_clock_gate.sv:14: u_partition_2.u_read_gate_a01.en stuck at 1 in 'en | scan_en', ...
+
+Each clocks its macros in every cycle. That changes power and no port, so
+the benches that read only the ports cannot catch it, and sign-off's proof
+did not settle it within its time. A new bench on the RTL
+(``memory-gates-test``) checks every macro clock pin against its port's
+enable in every cycle. It fails on survivor 93 as written (23,568 extra
+write clock edges at the bench's partition) and on the same stuck-at-1 of
+``u_read_gate_a01`` (23,674 extra edges), which is what survivors 10 and 97
+do to their gates. As a unit bench that reaches inside the design, it does
+not count in sign-off's mutant check, so the three stay listed as
+survivors there. The other survivors are release 1.0's changes under new
+numbers or were discussed above (16, 28, 90, 92); 97 at the partition
+(``rtl/stc_extrinsic_stage.sv:215``, the condition of the last quarter's
+flip count held at 1), 98 and 103 at the slice were not traced.
+
