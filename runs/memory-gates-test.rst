@@ -19,8 +19,10 @@ seeds. The bench holds one ``stc_partition`` with its ring looped back and one
 ``stc_slice`` on the same ``clk``, driven as in the scan_out test, except that
 the slice takes the 24 blocks of the workload stream case
 (``tests/cases/workload_llr.hex``), so that codewords converge as they do in
-the workload run. A checker is bound into every ``stc_partition`` (the bench's
-own and the slice's four) and into ``stc_slice``. It takes each macro's clock
+the workload run. Both benches include the instances and the traffic drivers
+from ``tests/unit/stc_unit_traffic.svh``. A checker is bound into every
+``stc_partition`` (the bench's own and the slice's four) and into
+``stc_slice``. It takes each macro's clock
 pin and port enable by hierarchical reference (``u_bank_a0.u_macro.rclk``
 with ``ren_in``, ``u_llr_ram_0.u_macro.clk`` with ``ce_in``, and so on),
 samples the enables and ``scan_en`` at every rising ``clk`` edge, and counts

@@ -23,7 +23,9 @@ Test
 ``tests/unit/run_scan_out.sh`` builds ``tests/unit/stc_scan_out_tb.sv`` with
 Verilator 5.046 and the macro models in ``tb/models``, and runs three seeds.
 The bench holds one ``stc_partition``, with its ring looped back, and one
-``stc_slice`` on the same ``clk``. At every rising and falling ``clk`` edge it
+``stc_slice`` on the same ``clk``. The instances, clocks, resets and traffic
+drivers are included from ``tests/unit/stc_unit_traffic.svh``, as in the
+memory gates bench. At every rising and falling ``clk`` edge it
 samples ``scan_out`` of both, and of the four partitions inside the slice on
 their own ports, because the slice's port shows only the last partition.
 ``scan_in`` changes in every cycle. ``scan_en`` is held for random runs of 1

@@ -22,7 +22,7 @@ echo "run_memory_gates: building stc_memory_gates_tb from $design, stream case $
 files="$design/stc_pkg.sv $(ls "$design"/*.sv | grep -v "/stc_pkg.sv\$" | tr '\n' ' ')"
 start=$(date +%s)
 if ! verilator --binary --timing -j "$jobs" --timescale 1ns/1ps --assert -Wno-fatal -Wno-lint -Wno-style \
-    --x-initial unique --x-assign unique -CFLAGS -O1 \
+    --x-initial unique --x-assign unique -CFLAGS -O1 -Itests/unit \
     --top-module stc_memory_gates_tb -Mdir "$build/obj" -o memory_gates_tb \
     $files tb/models/fakeregfile_64x64.sv tb/models/fakeram7_128x64.sv tests/unit/stc_memory_gates_tb.sv \
     > "$build/build.log" 2>&1; then

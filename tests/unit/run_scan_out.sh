@@ -20,7 +20,7 @@ echo "run_scan_out: building stc_scan_out_tb from $design"
 files="$design/stc_pkg.sv $(ls "$design"/*.sv | grep -v "/stc_pkg.sv\$" | tr '\n' ' ')"
 start=$(date +%s)
 if ! verilator --binary --timing -j "$jobs" --timescale 1ns/1ps --assert -Wno-fatal -Wno-lint -Wno-style \
-    --x-initial unique --x-assign unique -CFLAGS -O1 \
+    --x-initial unique --x-assign unique -CFLAGS -O1 -Itests/unit \
     --top-module stc_scan_out_tb -Mdir "$build/obj" -o scan_out_tb \
     $files tb/models/fakeregfile_64x64.sv tb/models/fakeram7_128x64.sv tests/unit/stc_scan_out_tb.sv \
     > "$build/build.log" 2>&1; then
