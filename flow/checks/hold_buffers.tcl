@@ -266,9 +266,9 @@ proc endpoint_group {endpoint starts} {
         }
         gate -
         register {
-            if {$kind eq "gate" && $pin eq "ENA"} {
+            if {$kind eq "gate" && $pin in {ENA SE}} {
                 set unit [expr {[regexp {u_(read|write)_gate_|g_(llr|hd)_gate} $name] ? "memory clocks" : "logic clocks"}]
-                return [list 1 "gate enables" $unit]
+                return [list 1 "gate enables" "$unit, $pin"]
             }
             if {$pin in {SI SE}} {
                 set unit [register_unit $name]
