@@ -28,7 +28,7 @@ PARTITION_VIEW_FILES := $(PARTITION_BUILD)/views/stc_partition.lef \
 	$(PARTITION_BUILD)/views/stc_partition_fast.lib
 LEVEL_VIEWS := $(if $(filter stc_slice,$(LEVEL)),$(PARTITION_VIEW_FILES))
 
-.PHONY: synth floorplan pdn place cts grt route gds views ci ci-flow ci-model ci-scan-out ci-memory-gates ci-early clean
+.PHONY: synth floorplan pdn place cts grt route gds views picture ci ci-flow ci-model ci-scan-out ci-memory-gates ci-early clean
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -107,6 +107,11 @@ $(BUILD)/views/$(LEVEL).lef: $(BUILD)/final.odb $(GDS_SOURCE)/reports/route_chec
 	VIEW_CORNER=fast $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_fast.log
 	VIEW_CORNER=typical $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_typical.log
 	VIEW_CORNER=slow $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_slow.log
+
+# Layout picture of the final database, for the run records
+picture: $(BUILD)/reports/layout.png
+$(BUILD)/reports/layout.png: $(GDS_SOURCE)/final.odb flow/reports/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE=$@ BUILD_DIR=$(GDS_SOURCE) $(OPENROAD) flow/reports/picture.tcl 2>&1 | tee $(BUILD)/logs/picture.log
 
 # The slice asks the partition's own make for its views and GDS every
 # time, so that a changed partition reaches the top
