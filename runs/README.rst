@@ -46,6 +46,7 @@ release-run-4           stc_partition  8          routing    +5.2      0        
 release-run-4           stc_slice      8          routing    +8.9      0         +2.5   0         13,888 (top)  74,027
 release-run-5           stc_partition  8          routing    +5.2      0         +2.6   0         31,588        6,339
 release-run-5           stc_slice      8          routing    +3.4      0         +2.5   0         13,920 (top)  74,027
+partition-gates-3       stc_partition  8          routing    +5.9      0         +2.8   0         31,863        6,390
 ======================  =============  =========  =========  ========  ========  =====  ========  ============  ==========
 
 Area is the placed standard-cell and macro area of a partition, and the die
@@ -112,3 +113,22 @@ Records
   (worst wrap repeater input 337.9 to 144.6 ps) and one partition bench
   that holds the slice bench and the port bench: ``SIGNOFF PASS`` at both
   levels of both revisions, and release 1.0.
+
+Release 1.1 (memory clock gates):
+
+* ``power-window.rst`` (``power-window-1``): the power check's window set
+  to the full decoding window, release 1.0 measured on it (79.35 mW a
+  partition, 358.05 mW the slice), and the prediction for gated clocks.
+* ``error-rate-1.rst``: error rate of both revisions against Eb/N0 from
+  the model, with common noise and confidence intervals.
+* ``hold-buffers-1.rst``: release 1.0's hold buffers by endpoint group and
+  cause, and the top's fixes tried at global route.
+* ``router-check-1.rst``: the 51 router violations of release 1.0's
+  routed repair traced, and the route-check stage.
+* ``flat-view-1.rst``: flat timing against the partition's views, traced.
+* ``scan-out-test.rst`` and ``memory-gates-test.rst``: the new unit
+  benches and the mutants that they catch.
+* ``partition-cts-gates.rst``: the gate balance fault and the decoder's
+  hold buffers on the gated partition's tree.
+* ``partition-gates.rst``: the gated partition's trials, the last one
+  signed off but for gatesim and record.
