@@ -112,11 +112,33 @@ Sign-off
 
 Every other check passes. The gate-level simulation of the synthesized
 netlist fails in all ten slice bench runs from its second random start, and
-passes from the other two and from all ones. The macro model flags a read
-and a write of one address in the first clock cycle, before the reset has
-acted. Release 1.0 passed the same simulation from every start. The record
-check compares with release 1.0's recorded figures, and the power falls by
-design.
+passes from the other two and from all ones. The record check compares with
+release 1.0's recorded figures, and the power falls by design.
+
+The failing start was repeated in a separate build of the same netlist with
+a monitor on bank a1 of P3 and its gates. The reset is synchronous and
+passes four registers that start at random (two synchronizer stages, the
+top's ``partition_rst_n`` and the partition's ``local_rst_n``), so it can
+clear the partition's registers only at the fifth edge. At the first edge
+the registers took the random ``local_rst_n`` of 1 and set a read and a
+write of address 20, and the model checked them at the second edge::
+
+    t=0.4450 ns data   clk=1 rst_n=1 local_rst_n=0 | ... | ren_in=1 raddr=20 wen_in=1 waddr=20
+    [1000] %Error: ... u_partition_3.u_u_bank_a1.u_macro: read and write of address 20 in one cycle
+    t=1.3340 ns data   clk=1 rst_n=1 local_rst_n=1 | rd_en=0 ... | ren_in=0 raddr=4 wen_in=0 waddr=36
+
+Both gates were open at that edge, each latch equal to its enable at every
+edge, and the model sampled the values from before each edge, so neither
+the gates nor the order of evaluation play a part. With the error limit
+raised, the run ends with ``BENCH PASS``. Over starts 1 to 100 of the
+workload run, release 1.0's netlist fails the same way from 4 starts (8,
+34, 35 and 64) and the gated one from 4 (2, 12, 56 and 57), always at the
+first or second edge. Release 1.0 passed because sign-off drew starts 1 to
+3. The register file model is part of the locked bench and asserts its
+collision check from its first write clock edge, without a reset or
+arming, so the check is listed as open with a reason starting with
+``tool:`` (``signoff/pending``). A read interlock in the SRAM wrapper would
+silence the check for every later cycle too, and was not made.
 
 .. image:: partition_gates_3.png
    :width: 360
