@@ -205,6 +205,12 @@ were reached 265.2 to 328.9 ps after its own ``clk`` pin. The port
 registers of each level must stay within 44.4 ps of that level's mean clock
 arrival.
 
+From release 1.1 every SRAM clock pin is gated by its accesses
+(specification, section Memory clock gates). ``scan_en`` opens every gate,
+so in shift every SRAM is clocked in every cycle as before. The gates need
+nothing from you, but a power figure taken over a run with long idle
+stretches is lower than one over steady traffic.
+
 Between ``clk`` and ``pclk`` the APB request and acknowledge cross through
 two-register synchronizers, and their data is held stable while the
 handshake is pending. Each path of the crossing is bounded to 888.9 ps with
@@ -305,7 +311,16 @@ top drop, partitions included          0.82% at the worst     ``release-run-5``
                                        rail, an estimate
 partition power at TT on the workload  75.6 mW                ``release-run-5``
 slice power                            341.9 mW               ``release-run-5``
+partition power, full window, 1.0      79.35 mW               ``power-window-1``
+slice power, full window, 1.0          358.05 mW              ``power-window-1``
+partition power, full window, 1.1      66.49 mW, a trial,     ``partition-gates``
+                                       not released
 =====================================  =====================  =======================
+
+The first rows are release 1.0's averages over the whole workload run.
+Sign-off now averages the part of the run in which the decoding window is
+full (2,034.477 to 6,507.925 ns of the bench's workload run), which is the
+sustained figure you should plan with.
 
 Scan and test modes
 -------------------
@@ -431,10 +446,17 @@ partition's views and GDS. ``signoff/pending`` lists no open item.
 is the commit that records ``release-run-5``. The hand-off folders were
 built from that run with ``make handoff``.
 
-The flow's own router ends the partition's routed repair with 51
-violations on 33 nets (20 of them shorts), which sign-off's routing check,
-deck DRC and LVS do not find. The one that was looked at has no wire at
-its place in the final database; the others were not traced (README, Open
-items).
+The flow's own router ended release 1.0's routed repair of the partition
+with 51 violations reported, which sign-off's routing check, deck DRC and
+LVS did not find. None of them is in the final database: they were the
+markers of a reroute attempt that had stopped (``router-check-1``). The
+flow now checks each saved final database with the router's own checker
+and stops on any violation.
+
+Release 1.1, which gates the SRAM clocks, is not released, and its views
+are not handed off. Its trial partition signs off every check but the
+record of figures and gate-level simulation, which fails from one of its
+random starts before the reset has acted, as release 1.0's netlist does
+from about 4% of starts (README, Open items).
 
 The SRAM timing stays an estimate until slow and fast models exist.
