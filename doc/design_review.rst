@@ -288,10 +288,10 @@ planned has not run yet.
        their registers (specification, section Memory clock gates). The
        timing terms are derived in section Memory clock gate timing.
      - Worst setup and hold at the macro pins and the hold buffers at the
-       macro inputs in each revision: planned for the release 1.1 build.
-       Clock tree trial ``partition-gates-3``: macro pins within 11 ps of
-       their registers, no hold buffer at a macro input (121 in release
-       1.0's clock tree stage).
+       macro inputs in each revision, on the routed trial partition
+       (``partition-gates``): setup +13.89 ps (ECO +12.65 ps) at SS, hold
+       +9.36 ps (ECO +8.75 ps) at FF, no hold buffer at a macro input in
+       either (release 1.0: 137). The release build: planned.
    * - S3
      - Sign-off's power check averages the whole workload run, in which the
        window is full for only about half of the passes. Gated clocks make

@@ -554,6 +554,23 @@ net above the tap, and lose about 2 ps more. The routed repair holds these
 paths with the same margins as every other path, and the figures below are
 the routed partition's.
 
+On the routed trial partition (``partition-gates``, flow constraints, one
+corner a session on the final extraction, ``flow/reports/macro_pins.tcl``):
+
+======================================  ==============  ==============
+worst slack                             base revision   ECO revision
+======================================  ==============  ==============
+setup into the macros, SS               +13.89 ps       +12.65 ps
+hold into the macros, FF                +9.36 ps        +8.75 ps
+setup out of the macros, SS             +280.29 ps      +279.35 ps
+setup at the gates' enables, SS         +60.29 ps       +60.30 ps
+hold buffers at macro inputs            0               0
+======================================  ==============  ==============
+
+The macro inputs need no hold buffer, where release 1.0 needed 137 a
+partition, because the macro pins no longer come 38.6 ps after the
+registers that launch their write data.
+
 Test
 ----
 
