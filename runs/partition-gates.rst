@@ -140,11 +140,38 @@ arming, so the check is listed as open with a reason starting with
 ``tool:`` (``signoff/pending``). A read interlock in the SRAM wrapper would
 silence the check for every later cycle too, and was not made.
 
+ECO revision
+------------
+
+The ECO stage ran with its script and rules unchanged on trial 3's routed
+partition (``make eco LEVEL=stc_partition REVISION=eco``, 4 threads)::
+
+    eco: 4 flops linked ahead of 3 scan flops, 2 inverters added
+    eco: 52 cells added, 2 removed, 0 moved
+    eco: slow setup WNS 6.1 ps, hold WNS 7.3 ps (extracted)
+    eco: fast setup WNS 56.8 ps, hold WNS 3.7 ps (extracted)
+    eco: hold met, no buffers added
+
+``signoff run signoff/stc_partition_eco.toml`` passes 29 checks, the
+frozen outline, pins, macros and clock tree and every equivalence point (6
+of 6) among them, and fails only ``record`` (power 57.759 mW against the
+recorded 75.715 mW, and the wire length). Setup is +6.11 ps at SS and hold
++3.72 ps at FF. Its gate-level simulation passes from all four starts,
+whose random values differ from the base netlist's. On the full window the
+ECO partition draws 57.76 mW against the base's 66.49 mW (predicted 57.59
+and 66.26 mW), and release 1.0's 79.32 mW, with 43.96 mW in its macros
+against 52.59 mW. The macro pin report gives setup into the macros +12.65
+ps at SS and hold +8.75 ps at FF, and no hold buffer stands at a macro
+input.
+
 .. image:: partition_gates_3.png
    :width: 360
 
 Not checked
 -----------
 
-The top, flat timing, the scan shift simulation, the four-state simulation
-and the shift timing check were not run on trial 3.
+On trial 3 the scan shift simulation (8 of 8 chains), the shift timing
+check, the four-state simulation, the floorplan, SLVT share (152 of 31,863
+cells, 0.48%) and chain checks, and the write mask structure check pass.
+The ECO revision's own checks (its skip bench and scan shift) were not
+run.
