@@ -47,6 +47,7 @@ release-run-4           stc_slice      8          routing    +8.9      0        
 release-run-5           stc_partition  8          routing    +5.2      0         +2.6   0         31,588        6,339
 release-run-5           stc_slice      8          routing    +3.4      0         +2.5   0         13,920 (top)  74,027
 partition-gates-3       stc_partition  8          routing    +5.9      0         +2.8   0         31,863        6,390
+partition-gates-4       stc_partition  6          routing    +5.4      0         +3.0   0         see record    see record
 ======================  =============  =========  =========  ========  ========  =====  ========  ============  ==========
 
 Area is the placed standard-cell and macro area of a partition, and the die

@@ -140,6 +140,31 @@ arming, so the check is listed as open with a reason starting with
 ``tool:`` (``signoff/pending``). A read interlock in the SRAM wrapper would
 silence the check for every later cycle too, and was not made.
 
+Trial 4
+-------
+
+Trial 4 ran the flow of commit 4075799, with the gate balance fix, from
+trial 3's placed database through the routed repair, at 6 threads beside
+the other runs. It was not signed off, and its figures are the flow's own.
+
+=====================================  ============  ============
+figure                                 trial 3       trial 4
+=====================================  ============  ============
+balance steps and buffers at the tree  5, 25         1, 5
+hold WNS at the tree                   +1.9 ps       +4.6 ps
+hold buffers (tree, route, routed)     1,617, 97,    1,607, 130,
+                                       11            5
+detailed route, WNS at its end         -17.2 ps      -34.1 ps
+routed repair                          2 attempts    1 attempt
+setup and hold after the repair        +5.9, +2.8    +5.4, +3.0
+                                       ps            ps
+cells swapped to SLVT                  118           163
+=====================================  ============  ============
+
+The fix moves the hold buffers between groups (ring and row exchange
+registers 2 to 135, ring outputs 0 to 60, decoder registers 1,153 to
+1,111, register file inputs 0 to 9) and saves none overall.
+
 ECO revision
 ------------
 
