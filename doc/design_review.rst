@@ -302,7 +302,10 @@ planned has not run yet.
        (specification, section Power).
      - ``power-window-1``: release 1.0 draws 79.35 mW a partition and
        358.05 mW the slice on that window (75.62 mW and 341.88 mW over the
-       whole run). Release 1.1 on the same window: planned.
+       whole run). The release 1.1 trials on the same window draw 66.49 mW
+       and 294.58 mW, and 57.76 mW and 259.67 mW in the ECO revision
+       (``partition-gates``, ``slice-gates``), against predictions of
+       66.26, 293.71, 57.59 and 259.03 mW. The release build: planned.
    * - S4
      - The bench's cases cannot tell the revisions' error rates apart. On
        the workload case they differ by about six bit errors.

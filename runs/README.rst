@@ -48,6 +48,7 @@ release-run-5           stc_partition  8          routing    +5.2      0        
 release-run-5           stc_slice      8          routing    +3.4      0         +2.5   0         13,920 (top)  74,027
 partition-gates-3       stc_partition  8          routing    +5.9      0         +2.8   0         31,863        6,390
 partition-gates-4       stc_partition  6          routing    +5.4      0         +3.0   0         see record    see record
+slice-gates             stc_slice      8          routing    +56.2     0         -1.4   0         12,828 (top)  74,027
 ======================  =============  =========  =========  ========  ========  =====  ========  ============  ==========
 
 Area is the placed standard-cell and macro area of a partition, and the die
@@ -133,3 +134,7 @@ Release 1.1 (memory clock gates):
   hold buffers on the gated partition's tree.
 * ``partition-gates.rst``: the gated partition's trials, the last one
   signed off but for gatesim and record.
+* ``slice-gates.rst``: the gated top on that partition, signed off but for
+  one slew pin, levels and record; flat timing passes.
+* ``gate-write-clocks.rst``: write clock edges per block of both revisions
+  in gate-level simulation of the routed partitions.
