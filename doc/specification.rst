@@ -417,7 +417,10 @@ routed partition from its own extraction, with 3 ps in hand. The second
 repair is needed because a leaf whose branch buffer stands 40 um away is
 clocked about 11 ps later once routed than global route estimates. It adds
 about 30 buffers, and the changed nets are routed again with every other
-wire kept.
+wire kept. The router's own count at the end of that reroute can hold the
+markers of an attempt that stopped on a pin without access, so the flow
+checks the saved final database afresh with the router's checker, in
+windows of 40 um, and stops on any violation (``route-check``).
 
 Each reset is synchronized in its own domain for both assertion and release
 by a ``stc_reset_sync`` of two registers. The synchronized level resets the
