@@ -87,6 +87,9 @@ if {$eco_repair} {
     # Repair slew and hold on the extracted wires. The resizer's setup repair
     # crashed on this database too (signal 11 in its first pass), so setup
     # is left to the buffer removal above.
+    if {[info exists eco_slew_margin]} {
+        set slew_margin $eco_slew_margin
+    }
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations
 

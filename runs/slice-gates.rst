@@ -96,6 +96,26 @@ P1, P2 and P3 along 220 um of the band. In release 1.0 the worst slew was
 partition's trial failed gatesim, and the record check because the figures
 moved from release 1.0's.
 
+The routed repair judged slew on the wires before its reroute, which
+after the stop routed every net again and moved the load bus net. A second
+trial ran the routed repair again from the same ``routed.odb`` with the top
+repairing slew to 30% under the limit instead of 15% (``eco_slew_margin``,
+8 threads). It resized 84 cells and added 36 buffers, stopped on the same
+pin (``u_load_engine.group[2][50]/SI``), routed every net again and ended
+with the router reporting 77 nets. Sign-off's slack, electrical and clocks
+checks on its final database::
+
+    PASS  slack        36 of 36 items passed, 38 s
+    PASS  electrical   13 of 13 items passed, 38 s
+    PASS  clocks       16 of 16 items passed, 72 s
+    figures: period_ns=0.8889 setup_slack_ns=0.048042 hold_slack_ns=0.004045
+
+The worst slew is 279.9 ps at ``place1795`` (was 326.1 ps). Sign-off's
+routing check passes (5 of 5), and the ``route-check`` stage finds 0
+violations (216 markers not repeated, 286 s). The other checks were not
+run on this database. Every reroute of the top so far has
+stopped on the pin access of that one scan register, which is not traced.
+
 The top's scan shift simulation (9 of 9 chains), shift timing check,
 floorplan, SLVT share and chain checks, and flat timing in both modes at
 SS and FF pass.

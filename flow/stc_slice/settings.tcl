@@ -173,6 +173,11 @@ set global_route_hold_repair 1
 # partitions, both after routing.
 set eco_repair 1
 set eco_hold_margin 3.0
+# The routed repair judges slew before its reroute, which at the top can
+# route every net again. In the first gated top a load bus net came out of
+# that reroute at 326.1 ps against 320 ps, after a repair to 15% under the
+# limit (slice-gates), so the top repairs to 30% under.
+set eco_slew_margin 30
 # After a stop on a pin without access, the top routes every net again.
 # Taking off only the nets beside the pin left 649 violations on
 # release-run-3's top (467 shorts on the load bus and the partitions' pins,
