@@ -138,3 +138,8 @@ Release 1.1 (memory clock gates):
   one slew pin, levels and record; flat timing passes.
 * ``gate-write-clocks.rst``: write clock edges per block of both revisions
   in gate-level simulation of the routed partitions.
+* ``gatesim-standin.rst``: sign-off's gate-level simulation tried again
+  with signoff 1.6d, and the own check from defined starts that stands in.
+* ``decoder-hold.rst``: the decoder's extra hold buffers traced to its
+  stage clock gates split across the gate tree, and a move of those gates
+  onto one leaf tried on the clock tree database.
