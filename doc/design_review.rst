@@ -291,7 +291,9 @@ planned has not run yet.
        macro inputs in each revision, on the routed trial partition
        (``partition-gates``): setup +13.89 ps (ECO +12.65 ps) at SS, hold
        +9.36 ps (ECO +8.75 ps) at FF, no hold buffer at a macro input in
-       either (release 1.0: 137). The release build: planned.
+       either (release 1.0: 137). The release build (``release-run-6``):
+       setup +43.64 ps (ECO +45.12 ps) at SS, hold +11.07 ps (ECO
+       +10.39 ps) at FF, 9 hold buffers at macro inputs in each revision.
    * - S3
      - Sign-off's power check averages the whole workload run, in which the
        window is full for only about half of the passes. Gated clocks make
@@ -305,7 +307,9 @@ planned has not run yet.
        whole run). The release 1.1 trials on the same window draw 66.49 mW
        and 294.58 mW, and 57.76 mW and 259.67 mW in the ECO revision
        (``partition-gates``, ``slice-gates``), against predictions of
-       66.26, 293.71, 57.59 and 259.03 mW. The release build: planned.
+       66.26, 293.71, 57.59 and 259.03 mW. The release build
+       (``release-run-6``) draws 66.40 mW and 294.04 mW, and 57.68 mW and
+       259.14 mW in the ECO revision.
    * - S4
      - The bench's cases cannot tell the revisions' error rates apart. On
        the workload case they differ by about six bit errors.

@@ -313,8 +313,17 @@ partition power at TT on the workload  75.6 mW                ``release-run-5``
 slice power                            341.9 mW               ``release-run-5``
 partition power, full window, 1.0      79.35 mW               ``power-window-1``
 slice power, full window, 1.0          358.05 mW              ``power-window-1``
-partition power, full window, 1.1      66.49 mW, a trial,     ``partition-gates``
-                                       not released
+partition drop, 1.1                    0.351% (2.46 mV),      ``release-run-6``
+                                       an estimate
+top drop, 1.1                          0.89% at the worst     ``release-run-6``
+                                       rail, an estimate
+partition power, full window, 1.1      66.40 mW base,         ``release-run-6``
+                                       57.68 mW ECO
+slice power, full window, 1.1          294.04 mW base,        ``release-run-6``
+                                       259.14 mW ECO
+partition power at Eb/N0 5.5 dB, 1.1   65.79 mW base,         ``power-converge-1``
+                                       52.40 mW ECO, own
+                                       estimate
 =====================================  =====================  =======================
 
 The first rows are release 1.0's averages over the whole workload run.
@@ -386,7 +395,21 @@ and the two revisions drew the same power (75.62 and 75.63 mW a partition,
 writeback also skips its write clock edges. The prediction for the full
 window of the sustained workload is 66.26 mW a partition for the base
 revision and 57.59 mW for the ECO revision (specification, section Memory
-clock power). The measured figures follow with the release 1.1 build.
+clock power).
+
+=====================================  ==========  ==========  ========================
+partition, full window, TT             base        ECO         run
+=====================================  ==========  ==========  ========================
+workload, Eb/N0 4.5 dB, sign-off       66.40 mW    57.68 mW    ``release-run-6``
+Eb/N0 5.5 dB, own estimate             65.79 mW    52.40 mW    ``power-converge-1``
+slice, workload, sign-off              294.04 mW   259.14 mW   ``release-run-6``
+=====================================  ==========  ==========  ========================
+
+The ECO revision saves 13% of a partition's power on the workload and
+about 20% at 5.5 dB, where 80% of the codeword pairs skip both writebacks
+(54% on the workload). The 5.5 dB figures are the project's own estimate
+for one partition on the final netlists and parasitics, which lies 0.2 mW
+under sign-off on the workload.
 
 The error rates come from the reference model (``error-rate-1``). Both
 revisions decode the same channel values, streams of 24 blocks with a flush
@@ -453,10 +476,12 @@ markers of a reroute attempt that had stopped (``router-check-1``). The
 flow now checks each saved final database with the router's own checker
 and stops on any violation.
 
-Release 1.1, which gates the SRAM clocks, is not released, and its views
-are not handed off. Its trial partition signs off every check but the
-record of figures and gate-level simulation, which fails from one of its
-random starts before the reset has acted, as release 1.0's netlist does
-from about 4% of starts (README, Open items).
+Release 1.1, which gates the SRAM clocks, is built by ``release-run-6``
+from its tag. Its ECO revision passes sign-off at both levels. Its base
+revision is ``SIGNOFF OPEN``: the partition's gate-level simulation fails
+from one of its random starts on the synthesized netlist, before the reset
+has acted, as release 1.0's netlist does from about 4% of starts, and the
+base top's ``levels`` check reads that partition run as open (README, Open
+items). Its hand-off views were not written by ``make handoff``.
 
 The SRAM timing stays an estimate until slow and fast models exist.

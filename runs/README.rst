@@ -46,6 +46,8 @@ release-run-4           stc_partition  8          routing    +5.2      0        
 release-run-4           stc_slice      8          routing    +8.9      0         +2.5   0         13,888 (top)  74,027
 release-run-5           stc_partition  8          routing    +5.2      0         +2.6   0         31,588        6,339
 release-run-5           stc_slice      8          routing    +3.4      0         +2.5   0         13,920 (top)  74,027
+release-run-6           stc_partition  8          routing    +5.4      0         +3.0   0         31,858        6,391
+release-run-6           stc_slice      8          routing    +47.8     0         -6.0   0         12,599 (top)  74,027
 partition-gates-3       stc_partition  8          routing    +5.9      0         +2.8   0         31,863        6,390
 partition-gates-4       stc_partition  6          routing    +5.4      0         +3.0   0         see record    see record
 slice-gates             stc_slice      8          routing    +56.2     0         -1.4   0         12,828 (top)  74,027
@@ -143,3 +145,10 @@ Release 1.1 (memory clock gates):
 * ``decoder-hold.rst``: the decoder's extra hold buffers traced to its
   stage clock gates split across the gate tree, and a move of those gates
   onto one leaf tried on the clock tree database.
+* ``power-converge-1.rst``: each revision's partition power at Eb/N0
+  5.5 dB from the project's own estimate on the release build.
+* ``views-corners.rst``: each corner's partition view written in a session
+  of its own, and the views' clock-to-output by corner.
+* ``release-run-6.rst``: release 1.1 from one ``make signoff`` of its tag:
+  the ECO revision signed off at both levels, the base revision open on
+  the partition's gate-level simulation (a tool item).
