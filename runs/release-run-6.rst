@@ -177,6 +177,13 @@ ECO partition skip bench         passes
 ECO scan shift                   8 of 8 (partition), 9 of 9 (slice)
 ===============================  =========================================
 
+``tests/gates/run_write_clocks.sh`` ran after the build on its routed
+partition netlists, with seeds 1 to 3, and counted 6,910.83 register file
+write clock edges a block in the base revision and 3,463.50 in the ECO
+revision, equal to each revision's RTL, as in ``gate-write-clocks``::
+
+    write_clocks: netlist counts and hd_ output equal the RTL's in both revisions, ECO below base, seeds 1 2 3
+
 The own gate-level check (``make check-gatesim``), which is not part of
 the tagged commit, ran after the build from a later commit on this
 build's partition netlists and passed 48 of 48 runs
