@@ -20,6 +20,7 @@
     "rtl/stc_partition.sv",
     "rtl/stc_partition_sequencer.sv",
     "rtl/stc_reset_sync.sv",
+    "rtl/stc_reset_hold.sv",
     "rtl/stc_slice.sv",
     "rtl/stc_sram_1p128x64.sv",
     "rtl/stc_sram_2p64x64.sv",
@@ -43,7 +44,7 @@
   "reset": {
     "port": "rst_n",
     "active": "low",
-    "sync": true
+    "sync": false
   },
   "more_resets": [
     {

@@ -12,6 +12,7 @@
     "rtl/stc_partition_sequencer.sv",
     "rtl/stc_load_drain.sv",
     "rtl/stc_tile_port.sv",
+    "rtl/stc_reset_hold.sv",
     "rtl/stc_sram_2p64x64.sv",
     "rtl/stc_partition.sv"
   ],
@@ -26,7 +27,7 @@
   "reset": {
     "port": "rst_n",
     "active": "low",
-    "sync": true
+    "sync": false
   },
   "bench": {
     "top": "stc_partition_bench",

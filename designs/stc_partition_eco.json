@@ -12,6 +12,7 @@
     "build/eco/rtl/stc_partition_sequencer.sv",
     "build/eco/rtl/stc_load_drain.sv",
     "build/eco/rtl/stc_tile_port.sv",
+    "build/eco/rtl/stc_reset_hold.sv",
     "build/eco/rtl/stc_sram_2p64x64.sv",
     "build/eco/rtl/stc_partition.sv"
   ],
@@ -26,7 +27,7 @@
   "reset": {
     "port": "rst_n",
     "active": "low",
-    "sync": true
+    "sync": false
   },
   "bench": {
     "top": "stc_partition_bench",

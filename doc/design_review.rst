@@ -327,6 +327,94 @@ planned has not run yet.
        Otherwise the release goes out as SIGNOFF OPEN with its rows listed.
      - The release record states which of the two applied.
 
+Release 1.2: reset hold for the memories
+----------------------------------------
+
+Release 1.2 changes the RTL after freeze. Sign-off's gate-level simulation
+starts every register from random values, and the reset path is synchronous
+throughout, so the register files are clocked with random enables and
+addresses until the reset has passed the synchronizer, the partition reset
+register and the boundary register. The change was reviewed against the
+requirements, the RTL, the locked benches, the flow and the sign-off
+configuration. A cover marked planned has not run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T0
+     - From release 1.1's synthesized partition netlist at its second
+       random start, ``u_partition_3.u_u_bank_a1.u_macro`` reports a read
+       and a write of address 20 in one cycle at the first or second clock
+       edge, and sign-off's ``gatesim`` fails. About 4 of 100 random starts
+       fail in release 1.0's netlist as in release 1.1's.
+     - medium
+     - A reset hold register, cleared by the reset without a clock edge and
+       released by the synchronized level, clears the enables of every
+       SRAM and memory clock gate at both levels (specification, section
+       Clocks and resets).
+     - Planned: 100 random starts on both netlists of both revisions,
+       before and after the fix (``random-starts-1``), and ``gatesim`` at
+       all four configurations.
+   * - T1
+     - Synchronizer stages cleared asynchronously make ``llr_ready``,
+       ``hd_valid`` and ``apb_pready`` fall between clock edges, and the
+       slice checker fails every reset run at all four levels.
+     - high
+     - The synchronizers and the port gating keep their synchronous
+       levels. Only the separate hold register is cleared asynchronously,
+       and it drives no port.
+     - The slice bench's reset runs pass unchanged on the RTL at both
+       levels (``random-starts-1``).
+   * - T2
+     - A boundary register cleared asynchronously clears a partition's
+       outputs one edge early, and every port bench run fails.
+     - high
+     - ``local_rst_n`` stays a plain register. The partition's hold is an
+       added register that ``rst_n`` clears and ``local_rst_n`` releases.
+       In the slice, the top's hold register is the partitions' reset
+       register, so their ``rst_n`` is defined from power-up.
+     - The port bench passes unchanged on the RTL in both revisions.
+   * - T3
+     - ``DFFASRHQNx1``, the kit's only flip-flop with an asynchronous
+       clear, is on the flow's dont-use list, so synthesis stops on the
+       register, and the floorplan's check after the scan swap rejects it.
+     - medium
+     - Synthesis frees the cell and then checks that only the hold
+       registers use it. The floorplan keeps them out of the scan swap and
+       chain stitching, and names them in its check.
+     - Planned: the netlists hold the hold registers as that cell outside
+       every chain, and the scan shift checks pass.
+   * - T4
+     - A reset declaration changed in one design file but not in the other
+       three fails ``rtl`` at the other levels.
+     - medium
+     - The four design files declare ``rst_n`` as asynchronous together.
+     - Planned: ``rtl`` at all four configurations.
+   * - T5
+     - The new clear pin is reached from ``rst_n`` in shift, where the
+       reset's crossing entry does not apply.
+     - low
+     - The hold registers stay out of the chains, and the slice has an
+       entry of its own for ``rst_n`` in shift, with its reason.
+     - Planned: ``crossings`` in both modes at every level.
+   * - T6
+     - A hold that closes only the clock gates fails the memory clock gate
+       test, which expects a macro clock edge in every cycle in which that
+       macro's enable is set. With ``rst_n`` high from power-up the hold is
+       random for two edges, and after ``rst_n`` falls the enables stay set
+       for two edges while the hold already closes the gate.
+     - medium
+     - The hold clears the macros' enable pins in the SRAM wrappers as
+       well as the gates' enables, so a gate is closed exactly when its
+       macros are not enabled. ``scan_en`` still opens the gates.
+     - The memory clock gate test passes unchanged from six random starts.
+
 Findings on the release 1.0 build
 ---------------------------------
 

@@ -263,6 +263,15 @@ where they were 1. ``hd_last`` is 0 from the edge after. The SRAM contents are
 not cleared, a block in progress on ``llr_`` or ``hd_`` is cut short, and a
 new stream starts after the release.
 
+The SRAMs are held from the moment ``rst_n`` falls, without a clock edge, and
+from power-up while ``rst_n`` is low. No SRAM is read or written, and no SRAM
+clock pin rises unless ``scan_en`` is 1, until one ``clk`` edge after the
+synchronized release in the top and three edges after it in the partitions.
+An access that the window had started when ``rst_n`` fell is dropped, which
+changes nothing that the reset does not clear anyway. This is the only
+effect of ``rst_n`` that does not wait for a clock edge. No output port
+changes between clock edges.
+
 An APB access that the core serves before the reset has its normal result,
 although the reset can undo the ``FLUSH`` or ``CLEAR_ERR`` that it performed.
 Every access that the core serves while it is in reset ends with
@@ -282,9 +291,9 @@ Minimum lengths:
 =============  ==============  =============================================================
 reset          minimum low     what it must clear
 =============  ==============  =============================================================
-``rst_n``      5 ``clk``       two synchronizer stages, the top's partition reset register,
-                               each partition's boundary reset register, one edge of reset
-                               for every register behind them
+``rst_n``      5 ``clk``       two synchronizer stages, the top's registers behind them,
+                               each partition's boundary reset register and one edge of
+                               reset for every register behind it, with an edge to spare
 ``presetn``    4 ``pclk``      two synchronizer stages and the APB registers on ``pclk``, so
                                that the request register is clear before the core side
                                samples it again, and one cycle for a late first sample

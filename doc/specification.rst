@@ -427,9 +427,37 @@ by a ``stc_reset_sync`` of two registers. The synchronized level resets the
 logic of that domain synchronously and also gates the ready or valid output of
 its port (``llr_ready`` and ``hd_valid`` on ``clk``, ``apb_pready`` on
 ``pclk``), so that a port and the logic behind it enter and leave reset on the
-same clock edge and no port output changes between edges. The partitions'
-``rst_n`` comes from a register in the top, one cycle after the synchronized
-level, and each partition takes it into a boundary register of its own.
+same clock edge and no port output changes between edges.
+
+Every register is random until a clock edge has carried the reset to it, so
+for the first edges after power-up the SRAMs' enables and addresses would be
+random too, and a register file could be read and written at one address in
+one cycle. A reset hold register (``stc_reset_hold``) therefore holds the
+memories. ``rst_n`` clears it at once, without a clock edge, and the
+synchronized level releases it one edge after its own release. Its input is
+still low when ``rst_n`` rises, so the asynchronous release needs no
+synchronizer. The hold clears the enables of every SRAM in its wrapper and
+the enables of the memory clock gates, so no memory is accessed and no
+memory clock pin rises while it is set, unless ``scan_en`` opens the gates.
+
+================================  ==========================  =====================================
+hold register                     cleared by                  released by, and holds
+================================  ==========================  =====================================
+``u_core_hold`` (top)             ``rst_n`` port              ``core_rst_n``, the top's six SRAMs
+                                                              and the partitions' ``rst_n``
+``u_memory_hold`` (partition)     the partition's ``rst_n``   ``local_rst_n``, the partition's
+                                                              eight register files
+================================  ==========================  =====================================
+
+The top's hold register is also the partitions' reset register, so a
+partition's ``rst_n`` is defined from power-up and falls as soon as ``rst_n``
+falls. Each partition takes it into its boundary register ``local_rst_n``,
+which stays a plain register, so that its outputs clear two edges after its
+``rst_n`` falls. The partitions therefore enter reset two edges before the
+top's registers (section Reset lengths) and leave it one edge after them, as
+in release 1.1. These two registers are the only ones with an asynchronous
+clear. They are ``DFFASRHQNx1`` cells, which have no scan twin, so they stay
+out of the scan chains.
 
 The core side of the APB handshake (its request synchronizer and acknowledge
 register) is reset by ``presetn`` synchronized into ``clk``, not by
@@ -483,7 +511,8 @@ a 50 um wire, and the path from the tree to the macro pins took about 115 ps,
 which put the tap two levels above the leaves.
 
 The enable of a gate is the OR of the ``ren_in``, ``wen_in`` or ``ce_in``
-of the macros that it serves, so a clock edge reaches a read port or a top
+of the macros that it serves, each of them cleared while the reset hold is
+set (section Clocks and resets), so a clock edge reaches a read port or a top
 SRAM exactly in the cycles in which it acts, and a write port in those
 cycles and in the load beats that write only its facing bank. The macros hold their read data in a cycle without a
 read, and no logic reads ``rdata_out`` or ``rd_out`` outside the cycle after
@@ -1263,18 +1292,28 @@ counted from the first edge that samples the reset low.
 ============  ============================================================
 ``clk`` edge  registers that take the reset of ``rst_n``
 ============  ============================================================
-1             first stage of the core reset synchronizer
+none          the reset hold registers, in the top and in each partition,
+              which hold every SRAM from this moment
+1             first stage of the core reset synchronizer, and each
+              partition's boundary reset register
 2             second stage, whose level now gates ``llr_ready`` and
-              ``hd_valid``
-3             the top's registers and the top's partition reset register
-4             each partition's boundary reset register
-5             the partitions' registers
+              ``hd_valid``, and the partitions' registers
+3             the top's registers
 ============  ============================================================
 
-This gives 5 ``clk``. If ``rst_n`` falls in the setup window of edge 1, the
-first stage can resolve either way and the sequence can start one edge later.
+Three edges would do since release 1.2. The minimum length stays at 5
+``clk``, as in release 1.1, so that the interface does not change. If ``rst_n``
+falls in the setup window of edge 1, the first stage and the boundary
+registers can resolve either way and the sequence can start one edge later.
 The whole pulse then moves through the same registers one edge later, so every
 register still takes at least three reset edges.
+
+On release, the top's registers leave reset at the third edge after
+``rst_n`` rises, and the top's hold register releases the top's SRAMs and the
+partitions' ``rst_n`` at the same edge. The partitions' registers leave reset
+two edges later, at the edge at which their hold register releases the
+register files. A register behind the pins can first ask for an access in
+the cycle after its own release, when the hold is already released.
 
 A register behind a closed clock gate takes no reset edge. A register with a
 reset must therefore be clocked directly, or sit behind a gate that is open

@@ -46,12 +46,25 @@ foreach inst [$block getInsts] {
 }
 puts "floorplan: $swapped flops swapped for scan flops"
 
-# Check that no plain flop is left
+# Check that no plain flop is left but the reset hold registers
+set holds 0
 foreach inst [$block getInsts] {
-    if {[string match DFF* [[$inst getMaster] getName]]} {
-        error "floorplan: [$inst getName] is still a [[$inst getMaster] getName]"
+    set master_name [[$inst getMaster] getName]
+    if {![string match DFF* $master_name]} {
+        continue
     }
+    set hold 0
+    foreach pattern $reset_hold_registers {
+        if {$master_name eq $reset_hold_cell && [string match $pattern [$inst getName]]} {
+            set hold 1
+        }
+    }
+    if {!$hold} {
+        error "floorplan: [$inst getName] is still a $master_name"
+    }
+    incr holds
 }
+puts "floorplan: $holds reset hold registers kept out of scan"
 
 # Place macros and pins
 source flow/$level/floorplan.tcl

@@ -32,6 +32,12 @@ set dont_use_cells {
 }
 set synth_dont_use_cells [concat $dont_use_cells {SDF* ICG*}]
 
+# The reset hold registers are the only registers with an asynchronous
+# clear. The kit's only such flop has no scan twin, so they stay out of the
+# chains, and synthesis frees the cell for them alone.
+set reset_hold_cell DFFASRHQNx1_ASAP7_75t_L
+set reset_hold_registers {memory_hold_n* core_hold_n*}
+
 set tap_cell TAPCELL_ASAP7_75t_L
 set site asap7sc7p5t
 set tie_high {TIEHIx1_ASAP7_75t_L H}

@@ -48,13 +48,22 @@ opt_clean -purge
 splitnets
 yosys rename -wire {t:$_*DFF*}
 
-# Map flops and logic
+# Map flops. The reset hold registers, the only ones with an asynchronous
+# clear, take the one flop that has it.
+set flop_dont_use_args {}
+foreach cell $synth_dont_use_cells {
+    if {![string match $cell $reset_hold_cell]} {
+        lappend flop_dont_use_args -dont_use $cell
+    }
+}
+dfflibmap -liberty [lindex $slow_libs end] {*}$flop_dont_use_args
+opt
+
+# Map logic
 set dont_use_args {}
 foreach cell $synth_dont_use_cells {
     lappend dont_use_args -dont_use $cell
 }
-dfflibmap -liberty [lindex $slow_libs end] {*}$dont_use_args
-opt
 
 set constraints [open $out/abc.constr w]
 puts $constraints "set_driving_cell $buffer_cell"
@@ -87,5 +96,26 @@ insbuf -buf {*}$buffer_cell A Y
 opt_clean -purge
 
 tee -o $out/reports/synth_check.txt check -assert -mapped
+
+# Check that only the reset hold registers have an asynchronous clear
+set hold_count 0
+foreach cell [split [string trim [tee -q -s result.string select -list t:$reset_hold_cell]] "\n"] {
+    if {$cell eq ""} {
+        continue
+    }
+    set name [lindex [split $cell /] end]
+    set allowed 0
+    foreach pattern $reset_hold_registers {
+        if {[string match $pattern $name]} {
+            set allowed 1
+        }
+    }
+    if {!$allowed} {
+        error "synth: $name is a $reset_hold_cell but not a reset hold register"
+    }
+    incr hold_count
+}
+yosys log "synth: $hold_count reset hold registers mapped to $reset_hold_cell"
+
 tee -o $out/reports/synth_stat.txt stat {*}$stat_libs
 write_verilog -noattr -noexpr -nohex -nodec $out/synth.v

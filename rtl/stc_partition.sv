@@ -54,6 +54,19 @@ module stc_partition #(
     local_rst_n <= rst_n;
   end
 
+  // Memory hold. The boundary register is random until a clock edge has
+  // passed through it, so the banks are held by a register that rst_n
+  // clears without an edge and the boundary register releases.
+
+  logic memory_hold_n;
+
+  stc_reset_hold u_memory_hold (
+    .clk      (clk),
+    .reset_n  (rst_n),
+    .release_n(local_rst_n),
+    .hold_n   (memory_hold_n)
+  );
+
   // Sequencer
 
   logic             command_start;
@@ -255,7 +268,8 @@ module stc_partition #(
   // Bank clock gates. The four banks of a slot share one read enable, and
   // their write enables differ only while a load fills the slot. Each pair
   // of facing banks shares a read gate and a write gate, which stand in the
-  // pair's pin gap.
+  // pair's pin gap. The memory hold closes them, since it clears the
+  // enables that they follow.
 
   logic [1:0] read_clock_a;
   logic [1:0] read_clock_b;
@@ -264,56 +278,56 @@ module stc_partition #(
 
   stc_clock_gate u_read_gate_a01 (
     .clk     (clk),
-    .en      (|read_enable_a[1:0]),
+    .en      ((|read_enable_a[1:0]) & memory_hold_n),
     .scan_en (scan_en),
     .gclk    (read_clock_a[0])
   );
 
   stc_clock_gate u_write_gate_a01 (
     .clk     (clk),
-    .en      (|write_enable_a[1:0]),
+    .en      ((|write_enable_a[1:0]) & memory_hold_n),
     .scan_en (scan_en),
     .gclk    (write_clock_a[0])
   );
 
   stc_clock_gate u_read_gate_a23 (
     .clk     (clk),
-    .en      (|read_enable_a[3:2]),
+    .en      ((|read_enable_a[3:2]) & memory_hold_n),
     .scan_en (scan_en),
     .gclk    (read_clock_a[1])
   );
 
   stc_clock_gate u_write_gate_a23 (
     .clk     (clk),
-    .en      (|write_enable_a[3:2]),
+    .en      ((|write_enable_a[3:2]) & memory_hold_n),
     .scan_en (scan_en),
     .gclk    (write_clock_a[1])
   );
 
   stc_clock_gate u_read_gate_b01 (
     .clk     (clk),
-    .en      (|read_enable_b[1:0]),
+    .en      ((|read_enable_b[1:0]) & memory_hold_n),
     .scan_en (scan_en),
     .gclk    (read_clock_b[0])
   );
 
   stc_clock_gate u_write_gate_b01 (
     .clk     (clk),
-    .en      (|write_enable_b[1:0]),
+    .en      ((|write_enable_b[1:0]) & memory_hold_n),
     .scan_en (scan_en),
     .gclk    (write_clock_b[0])
   );
 
   stc_clock_gate u_read_gate_b23 (
     .clk     (clk),
-    .en      (|read_enable_b[3:2]),
+    .en      ((|read_enable_b[3:2]) & memory_hold_n),
     .scan_en (scan_en),
     .gclk    (read_clock_b[1])
   );
 
   stc_clock_gate u_write_gate_b23 (
     .clk     (clk),
-    .en      (|write_enable_b[3:2]),
+    .en      ((|write_enable_b[3:2]) & memory_hold_n),
     .scan_en (scan_en),
     .gclk    (write_clock_b[1])
   );
@@ -324,6 +338,7 @@ module stc_partition #(
     .read_clock   (read_clock_a[0]),
     .write_clock  (write_clock_a[0]),
     .scan_en      (scan_en),
+    .hold_n       (memory_hold_n),
     .read_enable  (read_enable_a[0]),
     .read_address (read_address_a[0]),
     .read_data    (read_data_a[0]),
@@ -337,6 +352,7 @@ module stc_partition #(
     .read_clock   (read_clock_a[0]),
     .write_clock  (write_clock_a[0]),
     .scan_en      (scan_en),
+    .hold_n       (memory_hold_n),
     .read_enable  (read_enable_a[1]),
     .read_address (read_address_a[1]),
     .read_data    (read_data_a[1]),
@@ -350,6 +366,7 @@ module stc_partition #(
     .read_clock   (read_clock_a[1]),
     .write_clock  (write_clock_a[1]),
     .scan_en      (scan_en),
+    .hold_n       (memory_hold_n),
     .read_enable  (read_enable_a[2]),
     .read_address (read_address_a[2]),
     .read_data    (read_data_a[2]),
@@ -363,6 +380,7 @@ module stc_partition #(
     .read_clock   (read_clock_a[1]),
     .write_clock  (write_clock_a[1]),
     .scan_en      (scan_en),
+    .hold_n       (memory_hold_n),
     .read_enable  (read_enable_a[3]),
     .read_address (read_address_a[3]),
     .read_data    (read_data_a[3]),
@@ -378,6 +396,7 @@ module stc_partition #(
     .read_clock   (read_clock_b[0]),
     .write_clock  (write_clock_b[0]),
     .scan_en      (scan_en),
+    .hold_n       (memory_hold_n),
     .read_enable  (read_enable_b[0]),
     .read_address (read_address_b[0]),
     .read_data    (read_data_b[0]),
@@ -391,6 +410,7 @@ module stc_partition #(
     .read_clock   (read_clock_b[0]),
     .write_clock  (write_clock_b[0]),
     .scan_en      (scan_en),
+    .hold_n       (memory_hold_n),
     .read_enable  (read_enable_b[1]),
     .read_address (read_address_b[1]),
     .read_data    (read_data_b[1]),
@@ -404,6 +424,7 @@ module stc_partition #(
     .read_clock   (read_clock_b[1]),
     .write_clock  (write_clock_b[1]),
     .scan_en      (scan_en),
+    .hold_n       (memory_hold_n),
     .read_enable  (read_enable_b[2]),
     .read_address (read_address_b[2]),
     .read_data    (read_data_b[2]),
@@ -417,6 +438,7 @@ module stc_partition #(
     .read_clock   (read_clock_b[1]),
     .write_clock  (write_clock_b[1]),
     .scan_en      (scan_en),
+    .hold_n       (memory_hold_n),
     .read_enable  (read_enable_b[3]),
     .read_address (read_address_b[3]),
     .read_data    (read_data_b[3]),

@@ -33,7 +33,7 @@ module stc_slice (
   logic core_rst_n;
   logic apb_rst_n;
   logic apb_core_rst_n;
-  logic partition_rst_n;
+  logic core_hold_n;
 
   stc_reset_sync u_core_reset_sync (
     .clk         (clk),
@@ -53,10 +53,15 @@ module stc_slice (
     .reset_out_n (apb_core_rst_n)
   );
 
-  // Reset the partitions from a register one cycle behind the core
-  always_ff @(posedge clk) begin
-    partition_rst_n <= core_rst_n;
-  end
+  // Reset the partitions one cycle behind the core, from a register that
+  // rst_n clears without a clock edge. Its level is defined from power-up,
+  // so it also holds the top's SRAMs until their registers have taken reset.
+  stc_reset_hold u_core_hold (
+    .clk      (clk),
+    .reset_n  (rst_n),
+    .release_n(core_rst_n),
+    .hold_n   (core_hold_n)
+  );
 
   // Window sequencer
   logic       flush_request;
@@ -151,7 +156,7 @@ module stc_slice (
   for (genvar buffer = 0; buffer < 2; buffer++) begin : g_llr_gate
     stc_clock_gate u_gate (
       .clk     (clk),
-      .en      (llr_ram_enable[buffer]),
+      .en      (llr_ram_enable[buffer] & core_hold_n),
       .scan_en (scan_en),
       .gclk    (llr_ram_clock[buffer])
     );
@@ -159,6 +164,7 @@ module stc_slice (
 
   stc_sram_1p128x64 u_llr_ram_0 (
     .clk          (llr_ram_clock[0]),
+    .hold_n       (core_hold_n),
     .enable       (llr_ram_enable[0]),
     .write_enable (llr_ram_write_enable[0]),
     .address      (llr_ram_address_0),
@@ -168,6 +174,7 @@ module stc_slice (
 
   stc_sram_1p128x64 u_llr_ram_1 (
     .clk          (llr_ram_clock[0]),
+    .hold_n       (core_hold_n),
     .enable       (llr_ram_enable[0]),
     .write_enable (llr_ram_write_enable[0]),
     .address      (llr_ram_address_0),
@@ -177,6 +184,7 @@ module stc_slice (
 
   stc_sram_1p128x64 u_llr_ram_2 (
     .clk          (llr_ram_clock[1]),
+    .hold_n       (core_hold_n),
     .enable       (llr_ram_enable[1]),
     .write_enable (llr_ram_write_enable[1]),
     .address      (llr_ram_address_1),
@@ -186,6 +194,7 @@ module stc_slice (
 
   stc_sram_1p128x64 u_llr_ram_3 (
     .clk          (llr_ram_clock[1]),
+    .hold_n       (core_hold_n),
     .enable       (llr_ram_enable[1]),
     .write_enable (llr_ram_write_enable[1]),
     .address      (llr_ram_address_1),
@@ -232,7 +241,7 @@ module stc_slice (
   // Link q runs from partition q to partition q+1, and link 3 is the wrap from P3 to P0
   stc_partition u_partition_0 (
     .clk                (clk),
-    .rst_n              (partition_rst_n),
+    .rst_n              (core_hold_n),
     .ctrl_index         (2'd0),
     .ctrl_phase_start   (ctrl_phase_start),
     .ctrl_phase_x       (ctrl_phase_x),
@@ -265,7 +274,7 @@ module stc_slice (
 
   stc_partition u_partition_1 (
     .clk                (clk),
-    .rst_n              (partition_rst_n),
+    .rst_n              (core_hold_n),
     .ctrl_index         (2'd1),
     .ctrl_phase_start   (ctrl_phase_start),
     .ctrl_phase_x       (ctrl_phase_x),
@@ -298,7 +307,7 @@ module stc_slice (
 
   stc_partition u_partition_2 (
     .clk                (clk),
-    .rst_n              (partition_rst_n),
+    .rst_n              (core_hold_n),
     .ctrl_index         (2'd2),
     .ctrl_phase_start   (ctrl_phase_start),
     .ctrl_phase_x       (ctrl_phase_x),
@@ -331,7 +340,7 @@ module stc_slice (
 
   stc_partition u_partition_3 (
     .clk                (clk),
-    .rst_n              (partition_rst_n),
+    .rst_n              (core_hold_n),
     .ctrl_index         (2'd3),
     .ctrl_phase_start   (ctrl_phase_start),
     .ctrl_phase_x       (ctrl_phase_x),
@@ -420,7 +429,7 @@ module stc_slice (
   for (genvar buffer = 0; buffer < 2; buffer++) begin : g_hd_gate
     stc_clock_gate u_gate (
       .clk     (clk),
-      .en      (hd_ram_enable[buffer]),
+      .en      (hd_ram_enable[buffer] & core_hold_n),
       .scan_en (scan_en),
       .gclk    (hd_ram_clock[buffer])
     );
@@ -428,6 +437,7 @@ module stc_slice (
 
   stc_sram_1p128x64 u_hd_ram_0 (
     .clk          (hd_ram_clock[0]),
+    .hold_n       (core_hold_n),
     .enable       (hd_ram_enable[0]),
     .write_enable (hd_ram_write_enable[0]),
     .address      (hd_ram_address_0),
@@ -437,6 +447,7 @@ module stc_slice (
 
   stc_sram_1p128x64 u_hd_ram_1 (
     .clk          (hd_ram_clock[1]),
+    .hold_n       (core_hold_n),
     .enable       (hd_ram_enable[1]),
     .write_enable (hd_ram_write_enable[1]),
     .address      (hd_ram_address_1),

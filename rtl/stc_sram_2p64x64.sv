@@ -3,6 +3,7 @@ module stc_sram_2p64x64 (
   input  logic        read_clock,
   input  logic        write_clock,
   input  logic        scan_en,
+  input  logic        hold_n,
   input  logic        read_enable,
   input  logic [5:0]  read_address,
   output logic [63:0] read_data,
@@ -13,10 +14,14 @@ module stc_sram_2p64x64 (
 );
 
   logic macro_read_enable;
+  logic macro_write_enable;
 
   // Block reads during scan shift. Shift data on the address pins is random,
   // and a read and a write of one address in one cycle is not allowed.
-  assign macro_read_enable = read_enable & ~scan_en;
+  assign macro_read_enable = read_enable & hold_n & ~scan_en;
+
+  // Block writes until the registers behind the pins have taken reset
+  assign macro_write_enable = write_enable & hold_n;
 
   fakeregfile_64x64 u_macro (
     .rclk     (read_clock),
@@ -24,7 +29,7 @@ module stc_sram_2p64x64 (
     .ren_in   (macro_read_enable),
     .raddr_in (read_address),
     .rdata_out(read_data),
-    .wen_in   (write_enable),
+    .wen_in   (macro_write_enable),
     .waddr_in (write_address),
     .wdata_in (write_data),
     .wmask_in (write_mask)

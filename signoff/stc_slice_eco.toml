@@ -57,12 +57,21 @@ model = ["tb/models/fakeram7_128x64.sv"]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.sv"]
 
-# Resets, each synchronized in its own domain
+# Resets, each synchronized in its own domain. rst_n also clears the
+# reset hold register, whose input is the synchronized level.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "outside pins, each taken by a two-register reset synchronizer"
+reason = "outside pins, each taken by a two-register reset synchronizer; rst_n also clears the reset hold register, which the synchronized level releases"
+
+# In shift the synchronizers' inputs are cut by their scan muxes, and
+# rst_n reaches only the clear pin of the reset hold register
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in shift rst_n reaches only the clear pin of the reset hold register, which is outside every chain and only holds the SRAM enables and the partitions' resets low"
 
 # APB request and acknowledge, and the fields that they qualify
 [[crossing]]
