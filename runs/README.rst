@@ -152,3 +152,5 @@ Release 1.1 (memory clock gates):
 * ``release-run-6.rst``: release 1.1 from one ``make signoff`` of its tag:
   the ECO revision signed off at both levels, the base revision open on
   the partition's gate-level simulation (a tool item).
+* ``power-check-1.rst``: the power estimate's bench compares every
+  ``hd_`` beat with the model, and fails on a wrong expected value.

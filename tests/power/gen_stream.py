@@ -105,7 +105,8 @@ def main():
     note("writing %s, %d blocks, seed %d, %s, LIST_SIZE %d"
          % (case.name, arguments.blocks, case.seed, case.description, list_size))
     gen_cases.write_case(arguments.out, case, list_size)
-    note("wrote %s" % (arguments.out / ("%s_llr.hex" % case.name)))
+    note("wrote %s, and the reference model's hd_ beats in %s_hd.hex and %s_hd_eco.hex"
+         % (arguments.out / ("%s_llr.hex" % case.name), case.name, case.name))
 
     # Check the workload case against its committed stream, then tally both
     workload = gen_cases.workload_case()

@@ -7,6 +7,8 @@ netlist=${NETLIST:-build/stc_partition/final.v}
 spef=${SPEF:-${netlist%.v}.spef}
 design=${RTL:-rtl}
 streams=${STREAMS:-tests/cases/workload_llr.hex}
+revision=${REVISION:-base}
+expected_files=${EXPECTED:-}
 instance=${INSTANCE:-u_partition_0}
 seed=${SEED:-1}
 jobs=${JOBS:-4}
@@ -19,13 +21,40 @@ fail() {
     exit 1
 }
 
+# Give the expected hd_ beats of stream number $1, named $2
+expected_file() {
+    if [ -n "$expected_files" ]; then
+        echo $expected_files | cut -d' ' -f"$1"
+    else
+        echo "${2%_llr.hex}_hd$suffix.hex"
+    fi
+}
+
 # Check the inputs
+case $revision in
+    base) suffix= ; title=base ;;
+    eco) suffix=_eco ; title=ECO ;;
+    *) fail "revision $revision is not base or eco" ;;
+esac
+[ -f "$design/stc_slice.sv" ] && [ -f "$design/stc_window_sequencer.sv" ] && [ -f "$design/stc_partition.sv" ] ||
+    fail "$design holds no stc_slice.sv, stc_window_sequencer.sv and stc_partition.sv"
+if grep -q skip_writeback "$design/stc_partition.sv"; then
+    [ "$revision" = eco ] || fail "$design is the ECO revision's RTL, set REVISION=eco"
+else
+    [ "$revision" = base ] || fail "$design is the base revision's RTL, not the ECO revision's"
+fi
 [ -n "$(echo $streams)" ] || fail "no stream to run"
+[ -z "$expected_files" ] || [ "$(echo $expected_files | wc -w)" -eq "$(echo $streams | wc -w)" ] ||
+    fail "EXPECTED and STREAMS differ in length ($(echo $expected_files | wc -w) and $(echo $streams | wc -w))"
+number=0
 for stream in $streams; do
+    number=$((number + 1))
+    expected=$(expected_file $number "$stream")
     [ -s "$stream" ] || fail "no stream case $stream"
+    [ -s "$expected" ] || fail "no expected hd_ beats $expected for $stream"
+    grep -q "^// LIST_SIZE [0-9]*, $title revision\$" "$expected" ||
+        fail "$expected does not hold the $title revision's hard decisions"
 done
-[ -f "$design/stc_slice.sv" ] && [ -f "$design/stc_window_sequencer.sv" ] ||
-    fail "$design holds no stc_slice.sv and stc_window_sequencer.sv"
 [ -s "$netlist" ] || fail "netlist $netlist is missing or empty"
 [ -s "$spef" ] || fail "parasitics $spef are missing or empty"
 grep -q -E "^module stc_partition *\(" "$netlist" || fail "$netlist holds no stc_partition"
@@ -47,7 +76,7 @@ clashes=$(awk '$1 == "wire" { sub(";", "", $2); wires[$2] = 1; next }
 rm -rf "$work"
 mkdir -p "$work"
 start=$(date +%s)
-echo "power: $netlist with $spef as $instance of the slice on $design"
+echo "power: $netlist with $spef as $instance of the slice on $design, $title revision"
 
 # Build the cell models
 sh tests/scan/cell_models.sh "$work/cells" > "$work/cell_models.log" 2>&1 || {
@@ -84,24 +113,30 @@ verilator --binary --timing --trace --trace-underscore -j "$jobs" --timescale 1n
 }
 echo "power: built in $(($(date +%s) - begin)) s"
 
-# Run each stream and dump from the opening of the full window
+# Run each stream, check hd_ against the reference model and dump from the
+# opening of the full window
+number=0
 for stream in $streams; do
+    number=$((number + 1))
+    expected=$(expected_file $number "$stream")
     name=$(basename "$stream" .hex)
     name=${name%_llr}
     run=$work/$name
     mkdir -p "$run"
-    echo "power: stream $name from $stream"
+    echo "power: stream $name from $stream, hd_ against $expected"
     log=$run/bench.log
     status=0
     begin=$(date +%s)
     timeout 1800 "$work/bench/bench" +seed="$seed" +period_ns="$period_ns" +llr_file="$stream" \
-        +dump_file="$run/bench.vcd" +verilator+seed+"$seed" +verilator+rand+reset+2 > "$log" 2>&1 || status=$?
+        +hd_file="$expected" +dump_file="$run/bench.vcd" +verilator+seed+"$seed" +verilator+rand+reset+2 > "$log" 2>&1 || status=$?
     echo "power: bench ran in $(($(date +%s) - begin)) s"
-    grep -e '^power_window: ' -e 'holds [0-9]* blocks' -e 'BLOCKS_OUT' -e 'FAIL' "$log" | sed 's/^/  /'
+    grep -e '^power_window: ' -e '^power_output: ' -e 'holds [0-9]* blocks' -e 'BLOCKS_OUT' -e 'FAIL' "$log" | sed 's/^/  /'
     if [ "$status" -ne 0 ] || [ "$(grep -x 'PASS\|FAIL' "$log" | tail -n 1)" != "PASS" ] ||
         grep -q -e "%Error" -e "Assertion failed" "$log"; then
         fail "bench exited with status $status and no PASS, see $log"
     fi
+    compared=$(sed -n 's/^power_output: \([0-9]*\) blocks and \([0-9]*\) hd_ beats equal to .*/\1 \2/p' "$log")
+    [ "$(echo $compared | wc -w)" -eq 2 ] || fail "hd_ was not compared in full with $expected, see $log"
     from_ps=$(sed -n 's/^power_window: opens at \([0-9]*\) ps .*/\1/p' "$log")
     window=$(sed -n 's/^power_window: closes at \([0-9]*\) ps after \([0-9]*\) cycles and \([0-9]*\) phases$/\1 \2 \3/p' "$log")
     [ "$(echo $from_ps | wc -w)" -eq 1 ] && [ "$(echo $window | wc -w)" -eq 3 ] ||
