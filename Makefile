@@ -59,10 +59,13 @@ $(BUILD)/pdn.odb: $(BUILD)/floorplan.odb flow/pdn.tcl flow/$(LEVEL)/grid.tcl
 $(BUILD)/placed.odb: $(BUILD)/pdn.odb $(SDC) flow/place.tcl
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/logs/place.log
 
-# Clock tree, with the memory clock gates tapped into the register tree
-$(BUILD)/cts.odb: $(BUILD)/placed.odb $(SDC) flow/cts.tcl flow/checks/memory_clock_gates.tcl
+# Clock tree, with the memory clock gates tapped into the register tree.
+# Only the partition names clock gates that share a net of the tree.
+$(BUILD)/cts.odb: $(BUILD)/placed.odb $(SDC) flow/cts.tcl flow/checks/memory_clock_gates.tcl \
+		flow/checks/shared_leaf_gates.tcl
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/cts.log
 	CHECK_DB=$@ $(OPENROAD) flow/checks/memory_clock_gates.tcl 2>&1 | tee $(BUILD)/logs/check_memory_clock_gates.log
+	$(if $(filter stc_partition,$(LEVEL)),CHECK_DB=$@ $(OPENROAD) flow/checks/shared_leaf_gates.tcl 2>&1 | tee $(BUILD)/logs/check_shared_leaf_gates.log)
 
 # Global routing and repair on its parasitics
 $(BUILD)/grt.odb: $(BUILD)/cts.odb $(SDC) flow/global_route.tcl $(wildcard flow/$(LEVEL)/wrap_guides.tcl)

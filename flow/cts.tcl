@@ -234,6 +234,69 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $rehung registers moved from branch buffers onto leaves"
 
+# Hang each named group of clock gates on one net of the tree, the one
+# that clocks most of the group. The builder clusters gates by location
+# alone and split the decoder's value stage gates over both halves of the
+# gate tree, so the shifts between stages lost about 5 ps of clock
+# reconvergence credit at FF and took hold buffers (decoder-hold).
+if {[info exists shared_leaf_gates]} {
+    foreach pattern $shared_leaf_gates {
+        set gates {}
+        foreach inst [$block getInsts] {
+            if {[string match ICG* [[$inst getMaster] getName]] && [string match $pattern [$inst getName]]} {
+                lappend gates $inst
+            }
+        }
+        if {[llength $gates] == 0} {
+            error "cts: shared_leaf_gates pattern $pattern matches no clock gate"
+        }
+
+        # Count the gates on each net and take the busiest, the first by
+        # name on a tie
+        set counts {}
+        foreach gate $gates {
+            set net [[$gate findITerm CLK] getNet]
+            if {$net eq "NULL"} {
+                error "cts: [$gate getName] has no clock"
+            }
+            dict incr counts [$net getName]
+        }
+        set ranked [lsort -integer -decreasing -stride 2 -index 1 [lsort -stride 2 -index 0 $counts]]
+        set shared [$block findNet [lindex $ranked 0]]
+
+        # Move the others
+        set moved 0
+        foreach gate $gates {
+            set clock_pin [$gate findITerm CLK]
+            set old [$clock_pin getNet]
+            if {$old eq $shared} {
+                continue
+            }
+            $clock_pin disconnect
+            $clock_pin connect $shared
+            incr moved
+            puts "cts: [$gate getName] moved from [$old getName] onto [$shared getName]"
+
+            # Drop a tree buffer that the move left without loads
+            set loads 0
+            set driver ""
+            foreach iterm [$old getITerms] {
+                if {[$iterm isInputSignal]} {
+                    incr loads
+                } elseif {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$loads == 0 && $driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+                puts "cts: [$driver getName] left without loads, removed"
+                odb::dbInst_destroy $driver
+                odb::dbNet_destroy $old
+            }
+        }
+        puts "cts: $pattern, [llength $gates] clock gates on [$shared getName], $moved moved"
+    }
+}
+
 # Find the leaf nets of a tree: nets below a root, through clock buffers,
 # that clock at least one register
 proc clock_leaves {root} {

@@ -154,3 +154,6 @@ Release 1.1 (memory clock gates):
   the partition's gate-level simulation (a tool item).
 * ``power-check-1.rst``: the power estimate's bench compares every
   ``hd_`` beat with the model, and fails on a wrong expected value.
+* ``decoder-leaf-1.rst``: the clock tree step that hangs the decoder's
+  value and sign stage gates on one net each, its own check, and the
+  trace of the next largest hold buffer group (``row_write_data``).

@@ -111,6 +111,15 @@ set hold_margin 5.0
 set gate_balance_buffer BUFx2_ASAP7_75t_L
 set gate_balance_tolerance 6.0
 set port_leaf_registers {ring_write_*}
+# Clock gates that share one net of the tree, a group to a pattern. The
+# shifts from one value or sign stage to the next are a wire from QN to D,
+# and they need the common clock path for hold. With the groups on one net
+# the clock tree stage took 1,102 hold buffers instead of 1,607
+# (decoder-leaf-1).
+set shared_leaf_gates {
+    u_decoder.g_value*
+    u_decoder.g_sign_delay*
+}
 set scan_regroup_by_leaf 1
 
 # Routing
