@@ -2,6 +2,14 @@
 source flow/open.tcl
 read_db $build/cts.odb
 source $rc_script
+
+# Set the level's own layer RC for the routed estimate
+if {[info exists global_route_layer_rc]} {
+    foreach {layer resistance capacitance} $global_route_layer_rc {
+        set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+    }
+}
+
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set block [ord::get_db_block]

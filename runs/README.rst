@@ -157,3 +157,6 @@ Release 1.1 (memory clock gates):
 * ``decoder-leaf-1.rst``: the clock tree step that hangs the decoder's
   value and sign stage gates on one net each, its own check, and the
   trace of the next largest hold buffer group (``row_write_data``).
+* ``grt-match-1.rst``: the partition's global route estimate fitted to
+  the extraction layer by layer; the worst setup then came within 1 ps
+  of the routed extraction.

@@ -133,4 +133,16 @@ set eco_hold_margin 3.0
 # Paths within 5 ps of setup on the routed database take SLVT twins
 set eco_vt_swap_margin 5.0
 set layer_adjustments {M2 0.2 M3 0.2 M4 0.2 M5 0.2}
+# Layer resistance (kOhm/um) and capacitance (fF/um) of the global route
+# estimate, fitted to the extracted routed database of release-run-6
+# (grt-match-1). The routed wires carry twice the estimate's vias and
+# longer paths to the loads of wide nets, so with the platform's values
+# the worst setup was -1.3 ps at global route and -34.1 ps once routed.
+# These values give -28.0 ps on the same global route.
+set global_route_layer_rc {
+    M2 5.687E-02 1.808E-01
+    M3 4.703E-02 1.659E-01
+    M4 2.375E-02 2.130E-01
+    M5 2.063E-02 1.764E-01
+}
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
