@@ -1,5 +1,14 @@
 # Detailed routing of a changed routed database
 
+# Before the first attempt, the wires that end on a pin of their own net
+# on a GCell line, away from the pin's access point, are taken off. A
+# routed database keeps each wire split where two of the router's workers
+# met, and the reroute's passes put their workers on the same lines. A
+# worker beyond such a line takes the pin in through the wire's end, finds
+# none of the pin's access points in its box and stops with DRT-1231. The
+# M2 shapes of the scan flops' D, SI and SE pins are long enough to cross
+# a line.
+#
 # Route the database, and where the router stops on a pin without an
 # access point (DRT-1231), take off the wires of every net whose guides
 # come within a micron of that pin's cell, then route again. The pin's own
@@ -39,6 +48,15 @@ proc route_changes {block drc_report options} {
     if {[info exists ::route_cleanups]} {
         set cleanup_limit $::route_cleanups
     }
+
+    # Take off the wires that end on their pins at a GCell line
+    set split [route_split_pin_nets $block]
+    foreach net $split {
+        odb::dbWire_destroy [$net getWire]
+    }
+    puts "route: wires of [llength $split] nets taken off that end on their pins at a GCell line:\
+        [lmap net $split {$net getName}]"
+
     set stops 0
     for {set attempt 1} {1} {incr attempt} {
         file delete $drc_report
@@ -124,6 +142,128 @@ proc route_changes {block drc_report options} {
         }
         puts "route: wires of $taken nets around [llength $cells] cells taken off: [lmap inst $cells {$inst getName}]"
     }
+}
+
+# Find the nets whose wires end on one of their own cell pins on a GCell
+# line, at a place that is not the pin's access point
+proc route_split_pin_nets {block} {
+    set grid [$block getGCellGrid]
+    if {$grid eq "NULL"} {
+        return {}
+    }
+    array set line_x {}
+    array set line_y {}
+    foreach x [$grid getGridX] {
+        set line_x($x) 1
+    }
+    foreach y [$grid getGridY] {
+        set line_y($y) 1
+    }
+    set decoder [odb::dbWireDecoder]
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+            continue
+        }
+
+        # Collect the pin shapes on routing layers and the access points
+        set shapes {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock]} {
+                continue
+            }
+            lassign [$inst getLocation] left bottom
+            set width [$master getWidth]
+            set height [$master getHeight]
+            set orient [$inst getOrient]
+            set points {}
+            foreach point [$iterm getPrefAccessPoints] {
+                lassign [$point getPoint] x y
+                lappend points [list [expr {$left + $x}] [expr {$bottom + $y}]]
+            }
+            foreach mpin [[$iterm getMTerm] getMPins] {
+                foreach box [$mpin getGeometry] {
+                    set layer [$box getTechLayer]
+                    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+                        continue
+                    }
+                    set x0 [$box xMin]
+                    set x1 [$box xMax]
+                    set y0 [$box yMin]
+                    set y1 [$box yMax]
+                    if {$orient in {MY R180}} {
+                        lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
+                    }
+                    if {$orient in {MX R180}} {
+                        lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+                    }
+                    lappend shapes [list [$layer getName] [expr {$left + $x0}] [expr {$bottom + $y0}] \
+                        [expr {$left + $x1}] [expr {$bottom + $y1}] $points]
+                }
+            }
+        }
+        if {[llength $shapes] == 0} {
+            continue
+        }
+
+        # List the ends of the wire's segments and vias
+        set ends {}
+        set layer ""
+        set previous {}
+        $decoder begin [$net getWire]
+        while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+                $odb::dbWireDecoder_VWIRE]} {
+                set layer [[$decoder getLayer] getName]
+                set previous {}
+            } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+                if {$opcode == $odb::dbWireDecoder_POINT} {
+                    set point [$decoder getPoint]
+                } else {
+                    set point [lrange [$decoder getPoint_ext] 0 1]
+                }
+                if {$previous ne {} && $previous ne $point} {
+                    lappend ends $layer $previous $layer $point
+                }
+                set previous $point
+            } elseif {$opcode in [list $odb::dbWireDecoder_TECH_VIA $odb::dbWireDecoder_VIA] && $previous ne {}} {
+                if {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+                    set via [$decoder getTechVia]
+                } else {
+                    set via [$decoder getVia]
+                }
+                set bottom_layer [[$via getBottomLayer] getName]
+                set top_layer [[$via getTopLayer] getName]
+                lappend ends $bottom_layer $previous $top_layer $previous
+                set layer [expr {$layer eq $bottom_layer ? $top_layer : $bottom_layer}]
+            }
+        }
+
+        # Keep the net where an end on a GCell line lies on a pin, away from
+        # its access point
+        foreach {layer point} $ends {
+            lassign $point x y
+            if {![info exists line_x($x)] && ![info exists line_y($y)]} {
+                continue
+            }
+            set split 0
+            foreach shape $shapes {
+                lassign $shape shape_layer x0 y0 x1 y1 points
+                if {$shape_layer eq $layer && $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1 &&
+                    [lsearch -exact $points [list $x $y]] < 0} {
+                    set split 1
+                    break
+                }
+            }
+            if {$split} {
+                lappend nets $net
+                break
+            }
+        }
+    }
+    return $nets
 }
 
 # Name the signal nets in the violations of a router report

@@ -160,3 +160,6 @@ Release 1.1 (memory clock gates):
 * ``grt-match-1.rst``: the partition's global route estimate fitted to
   the extraction layer by layer; the worst setup then came within 1 ps
   of the routed extraction.
+* ``top-reroute-stop.rst``: the top's reroute stop on a scan pin traced
+  to wire ends left on pins at the router's box edges, and the flow step
+  that takes those wires off before the reroute.
