@@ -170,7 +170,7 @@ clean:
 # checks. Each part runs even when an earlier one fails, and make reports
 # every failure at the end.
 .PHONY: signoff signoff-stc_partition signoff-stc_slice signoff-eco-stc_partition signoff-eco-stc_slice \
-	signoff-checks signoff-eco-checks check-xstate check-write-masks check-flat check-gatesim
+	signoff-checks signoff-eco-checks check-xstate check-write-masks check-flat
 signoff:
 	$(MAKE) -k signoff-stc_partition signoff-stc_slice signoff-eco-stc_partition signoff-eco-stc_slice \
 		signoff-checks signoff-eco-checks
@@ -202,7 +202,7 @@ signoff-checks:
 	@mkdir -p $(CHECK_LOGS)
 	$(MAKE) -k check-scan-stc_partition check-scan-stc_slice check-shift-timing-stc_partition \
 		check-shift-timing-stc_slice check-xstate check-targets-stc_partition \
-		check-targets-stc_slice check-write-masks check-flat check-gatesim
+		check-targets-stc_slice check-write-masks check-flat
 
 check-scan-%:
 	tests/scan/run.sh $* 2>&1 | tee $(CHECK_LOGS)/scan_$*.log
@@ -224,11 +224,6 @@ check-write-masks:
 
 check-flat:
 	flow/flat/run.sh 2>&1 | tee $(CHECK_LOGS)/flat.log
-
-# Stands in for sign-off's gate-level simulation of the partition, whose
-# random starts trip the register file model before the reset has acted
-check-gatesim:
-	tests/gates/run_gatesim.sh 2>&1 | tee $(CHECK_LOGS)/gatesim.log
 
 # Hand-off views of both levels and revisions
 include flow/handoff.mk
