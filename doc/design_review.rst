@@ -414,6 +414,18 @@ configuration. A cover marked planned has not run yet.
        well as the gates' enables, so a gate is closed exactly when its
        macros are not enabled. ``scan_en`` still opens the gates.
      - The memory clock gate test passes unchanged from six random starts.
+   * - T7
+     - In the partition bench the top is RTL. ``rst_n`` is low from time
+       zero, so it makes no falling edge, and the simulator ran the top's
+       hold register's clear only at the first clock edge. Until then the
+       partitions' ``rst_n`` kept its random start, and the first trial's
+       routed partition failed 1 of 100 random starts at the first edge
+       (seed 76, ``u_partition_2.u_u_bank_a1``).
+     - medium
+     - The hold register's output is ANDed with its clear, so the level is
+       low whenever the clear is, from time zero.
+     - ``random-starts-1``: the same start passes with the changed top, and
+       the trial's netlists pass 100 of 100 starts each.
 
 Findings on the release 1.0 build
 ---------------------------------

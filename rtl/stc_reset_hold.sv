@@ -6,15 +6,21 @@ module stc_reset_hold (
   output logic hold_n
 );
 
-  // Clear at once, with no clock edge, so that the level is defined from
-  // power-up. Its input is still low when reset_n rises, so an
-  // asynchronous release cannot disturb it.
+  logic released;
+
+  // Clear at once, with no clock edge. The input is still low when
+  // reset_n rises, so an asynchronous release cannot disturb the register.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      hold_n <= 1'b0;
+      released <= 1'b0;
     end else begin
-      hold_n <= release_n;
+      released <= release_n;
     end
   end
+
+  // Hold while reset_n is low as well. A clear that is low from power-up
+  // makes no edge, so the register alone would keep its power-up value
+  // until the first clock edge.
+  assign hold_n = released & reset_n;
 
 endmodule
