@@ -78,9 +78,24 @@ ifneq ($(REVISION),eco)
 $(BUILD)/routed.odb: $(BUILD)/grt.odb $(SDC) flow/detail_route.tcl
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BUILD)/logs/detail_route.log
 
-# Hold and slew repair on the extracted routed wires, routed again
+# Hold and slew repair on the extracted routed wires, routed again. The
+# repair times the nets that it changes without wires, so a rerouted net
+# can come out faster than it reckoned. While the extraction of a round
+# misses hold, the repair runs again from that round's database and
+# extraction, at most twice.
 $(BUILD)/final.odb: $(BUILD)/routed.odb $(SDC) flow/eco_timing.tcl flow/route_changes.tcl
 	$(OPENROAD) flow/eco_timing.tcl 2>&1 | tee $(BUILD)/logs/eco_timing.log
+	for round in 2 3; do \
+		log=$(BUILD)/logs/eco_timing.log; \
+		[ $$round = 2 ] || log=$(BUILD)/logs/eco_timing_$$((round - 1)).log; \
+		hold=$$(sed -n 's/^eco_timing: .*hold WNS \(.*\) ps (extracted)$$/\1/p' $$log); \
+		[ -n "$$hold" ] || { echo "eco_timing: no extracted hold figure in $$log"; exit 1; }; \
+		awk -v hold=$$hold 'BEGIN { exit !(hold < 0) }' || break; \
+		echo "eco_timing: round $$round, extracted hold WNS $$hold ps"; \
+		mv $(BUILD)/final.odb $(BUILD)/repair_$$round.odb; \
+		mv $(BUILD)/final.spef $(BUILD)/repair_$$round.spef; \
+		ECO_TIMING_INPUT=repair_$$round $(OPENROAD) flow/eco_timing.tcl 2>&1 | tee $(BUILD)/logs/eco_timing_$$round.log; \
+	done
 
 endif
 

@@ -133,16 +133,15 @@ if {$mode eq "flow"} {
     set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
 }
 
-# Flow view only: raise the partition views' hold times by a tenth. The
-# views give the hold time at a partition input as one number without the
-# partition tree's on-chip variation, and flat timing of slice-route-5 at
-# FF needed 166.0 ps at u_partition_0/load_data[121] where the fast view
-# gives 132.8 ps. A quarter (30 to 33 ps at the load pins) left the flat
-# control and load hops into P0 with 27.8 and 29.4 ps of hold slack at FF
-# after release-run-5's repair, and put 443 hold buffers on the load bus.
-# A tenth keeps 12 to 13 ps of the raise (hold-buffers-1).
+# Flow view only: raise the partition views' hold times by 12%. A view's
+# hold time at an input leaves out the partition's on-chip variation, and
+# flat timing read the load, control and reset pins 12.5 ps worse in hold
+# at FF than the views (flat-view-1). Their hold times in the fast view are
+# 113 to 146 ps (release-run-6), so 12% keeps 1.1 to 5.0 ps over that
+# difference. rst_n, at 97 ps, gets 11.7 ps, and scan_in, where the views
+# read 7.7 ps worse than flat timing, keeps the whole raise.
 if {$mode eq "flow"} {
-    set_timing_derate -cell_check -early 1.10 [get_lib_cells */stc_partition]
+    set_timing_derate -cell_check -early 1.12 [get_lib_cells */stc_partition]
 }
 
 # Both resets are asynchronous and pass two synchronizer registers in

@@ -1,7 +1,13 @@
 # Timing repair on the routed database
 source flow/open.tcl
 source flow/route_changes.tcl
-read_db $build/routed.odb
+
+# Start from the routed database, or from an earlier round's repair
+set repair_input routed
+if {[info exists ::env(ECO_TIMING_INPUT)]} {
+    set repair_input $::env(ECO_TIMING_INPUT)
+}
+read_db $build/$repair_input.odb
 source $rc_script
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
@@ -9,12 +15,13 @@ set block [ord::get_db_block]
 set started [clock seconds]
 set reports $build/reports
 
-# Time the routed wires from the SPEF that routing wrote. Extracting here
+# Time the routed wires from the SPEF that routing or the last round wrote.
+# Extracting here
 # would drop the router's patches from the database, which the detailed
 # router then found as broken nets (checkConnectivity). The constraints
 # are read on the wires so that the port delays count from the mean clock
 # arrival that they give.
-read_spef $build/routed.spef
+read_spef $build/$repair_input.spef
 set ::clock_tree_built 1
 foreach sdc $sdc_files {
     read_sdc $sdc

@@ -190,7 +190,7 @@ set units(stc_slice) {
     "drain collector" {u_drain_collector block_sent buffer_free hd_* drain_merged_*}
     "counters" {u_counters blocks_in blocks_out corrected_* frame_error_seen}
     "APB" {u_apb_target u_apb_core acknowledge apb_prdata apb_pready apb_pslverr clear_error flush_request request* response_*}
-    "resets" {u_core_reset_sync u_apb_reset_sync u_apb_core_reset_sync core_rst_n apb_rst_n apb_core_rst_n partition_rst_n}
+    "resets" {u_core_reset_sync u_apb_reset_sync u_apb_core_reset_sync core_rst_n apb_rst_n apb_core_rst_n core_hold_n}
 }
 set units(stc_partition) {
     "decoder" {u_decoder decoder_* flips_*}
@@ -199,8 +199,8 @@ set units(stc_partition) {
                  receive_* ring_next_rd_valid row_write_allowed select_* send_next_* write_select_* writeback_position}
     "tile ports" {g_tile u_tile_port_* pair_values_* read_address_* read_enable_* signs_* write_address_* write_data_*
                   write_enable_* write_mask_*}
-    "ring and row exchange" {ring_* row_* local_column_* column_receive_* wb_* send_* stat_*}
-    "resets" {local_rst_n}
+    "ring and row exchange" {ring_* row_* local_column_* column_receive_* wb_* send_* stat_* pending_*}
+    "resets" {local_rst_n memory_hold_n}
 }
 if {![info exists units($level)]} {
     give_up "no register units known for level $level"
