@@ -57,13 +57,22 @@ model = ["tb/models/fakeram7_128x64.sv"]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.sv"]
 
-# Resets, each synchronized in its own domain. rst_n also clears the
-# reset hold register, whose input is the synchronized level.
+# The reset hold register, which rst_n clears without a clock edge. Its
+# data input is the synchronized core reset, which is still low when rst_n
+# rises, so the register needs no synchronizer of its own.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core_hold.released*"]
+modes = ["func"]
+reason = "asynchronous clear of the reset hold register; its data input is the synchronized core reset, which is low whenever the clear is released, so the register cannot take a wrong value"
+
+# Resets, each synchronized in its own domain
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "outside pins, each taken by a two-register reset synchronizer; rst_n also clears the reset hold register, which the synchronized level releases"
+reason = "outside pins, each taken by a two-register reset synchronizer"
 
 # In shift the synchronizers' inputs are cut by their scan muxes, and
 # rst_n reaches only the clear pin of the reset hold register
