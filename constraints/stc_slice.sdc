@@ -147,8 +147,8 @@ if {$mode eq "flow"} {
 # Both resets are asynchronous and pass two synchronizer registers in
 # their own domain, so the first register needs the value within one core
 # cycle and has no hold check. rst_n also clears the reset hold register
-# without a clock edge, and the bound takes its recovery check and its
-# clear through to the partitions and the SRAM enables.
+# without a clock edge, and the bound takes its recovery check, and the gate
+# after that register, through to the partitions and the SRAM enables.
 set_max_delay 888.9 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # Same reset inputs: no hold check towards their synchronizers, and no
 # removal check at the hold register, whose input is the synchronized

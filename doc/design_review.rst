@@ -422,10 +422,13 @@ configuration. A cover marked planned has not run yet.
        routed partition failed 1 of 100 random starts at the first edge
        (seed 76, ``u_partition_2.u_u_bank_a1``).
      - medium
-     - The hold register's output is ANDed with its clear, so the level is
-       low whenever the clear is, from time zero.
-     - ``random-starts-1``: the same start passes with the changed top, and
-       the trial's netlists pass 100 of 100 starts each.
+     - The top's hold register output is ANDed with ``rst_n``, so the
+       partitions' ``rst_n`` and the top's SRAM hold are low whenever
+       ``rst_n`` is, from time zero. The partitions' hold registers take
+       no gate: there it made ``rst_n`` a path to every memory enable,
+       which missed setup by 85.2 ps at global route (``reset-gate-1``).
+     - ``random-starts-1``: the same start passes with the changed top,
+       and the release netlists' random starts.
 
 Findings on the release 1.0 build
 ---------------------------------

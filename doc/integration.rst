@@ -241,6 +241,15 @@ asserted together, each must meet its own length. The SRAM contents are not
 cleared. The derivation of the lengths is in the specification (section
 Reset lengths).
 
+From release 1.2 ``rst_n`` also clears two reset hold registers at once,
+without a clock edge: one in the top, which is also the partitions' reset
+register, and one in each partition. While they are cleared no SRAM is
+enabled and no memory clock pin rises, from power-up onwards, unless
+``scan_en`` opens the gates. The ports keep their synchronous behavior and
+the minimum lengths do not change. The hold registers are
+``DFFASRHQNx1`` cells outside the scan chains, and the recovery and
+removal checks at their clear pins are part of the slice's timing.
+
 Port timing
 -----------
 

@@ -436,12 +436,19 @@ one cycle. A reset hold register (``stc_reset_hold``) therefore holds the
 memories. ``rst_n`` clears it at once, without a clock edge, and the
 synchronized level releases it one edge after its own release. Its input is
 still low when ``rst_n`` rises, so the asynchronous release needs no
-synchronizer. Its output is ANDed with the clear as well. A clear that is
-low from power-up makes no edge, and a simulator runs the register's
-asynchronous clear only on an edge, so without the gate the level would
-stay random until the first clock edge. The hold clears the enables of every SRAM in its wrapper and
+synchronizer. The hold clears the enables of every SRAM in its wrapper and
 the enables of the memory clock gates, so no memory is accessed and no
 memory clock pin rises while it is set, unless ``scan_en`` opens the gates.
+
+In the top the hold register's output is ANDed with ``rst_n``, and that
+level holds the top's SRAMs and is the partitions' ``rst_n``. A clear that is
+low from power-up makes no edge, and a simulator runs a register's
+asynchronous clear only on an edge, so without the gate the level would
+stay random in simulation until the first clock edge. The partitions have
+no such gate, since it would make their ``rst_n`` input a path to every
+memory enable, which the 338.9 ps that a partition keeps of an input's
+cycle does not cover. A partition's ``rst_n`` is defined from power-up,
+because it comes from the top's gate.
 
 ================================  ==========================  =====================================
 hold register                     cleared by                  released by, and holds

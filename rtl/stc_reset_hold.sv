@@ -18,9 +18,6 @@ module stc_reset_hold (
     end
   end
 
-  // Hold while reset_n is low as well. A clear that is low from power-up
-  // makes no edge, so the register alone would keep its power-up value
-  // until the first clock edge.
-  assign hold_n = released & reset_n;
+  assign hold_n = released;
 
 endmodule

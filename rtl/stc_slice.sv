@@ -33,6 +33,7 @@ module stc_slice (
   logic core_rst_n;
   logic apb_rst_n;
   logic apb_core_rst_n;
+  logic core_held_n;
   logic core_hold_n;
 
   stc_reset_sync u_core_reset_sync (
@@ -60,8 +61,16 @@ module stc_slice (
     .clk      (clk),
     .reset_n  (rst_n),
     .release_n(core_rst_n),
-    .hold_n   (core_hold_n)
+    .hold_n   (core_held_n)
   );
+
+  // Gate the hold with rst_n as well. A simulator runs the register's
+  // asynchronous clear only on an edge of rst_n, so with rst_n low from
+  // time zero the hold would keep its random start until the first clock
+  // edge, and the partitions' reset with it. The partitions take no such
+  // gate, because there it would put their reset input ahead of every
+  // memory enable, beyond the input's timing budget.
+  assign core_hold_n = core_held_n & rst_n;
 
   // Window sequencer
   logic       flush_request;
