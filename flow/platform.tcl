@@ -36,7 +36,7 @@ set synth_dont_use_cells [concat $dont_use_cells {SDF* ICG*}]
 # clear. The kit's only such flop has no scan twin, so they stay out of the
 # chains, and synthesis frees the cell for them alone.
 set reset_hold_cell DFFASRHQNx1_ASAP7_75t_L
-set reset_hold_registers {u_memory_hold.* u_core_hold.*}
+set reset_hold_registers {memory_hold_n* core_held_n*}
 
 set tap_cell TAPCELL_ASAP7_75t_L
 set site asap7sc7p5t

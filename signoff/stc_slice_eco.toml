@@ -63,7 +63,7 @@ model = ["tb/models/fakeregfile_64x64.sv"]
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-to = ["u_core_hold.released*"]
+to = ["core_held_n*"]
 modes = ["func"]
 reason = "asynchronous clear of the reset hold register; its data input is the synchronized core reset, which is low whenever the clear is released, so the register cannot take a wrong value"
 

@@ -190,7 +190,7 @@ set units(stc_slice) {
     "drain collector" {u_drain_collector block_sent buffer_free hd_* drain_merged_*}
     "counters" {u_counters blocks_in blocks_out corrected_* frame_error_seen}
     "APB" {u_apb_target u_apb_core acknowledge apb_prdata apb_pready apb_pslverr clear_error flush_request request* response_*}
-    "resets" {u_core_reset_sync u_apb_reset_sync u_apb_core_reset_sync core_rst_n apb_rst_n apb_core_rst_n core_hold_n}
+    "resets" {u_core_reset_sync u_apb_reset_sync u_apb_core_reset_sync core_rst_n apb_rst_n apb_core_rst_n core_held_n core_hold_n}
 }
 set units(stc_partition) {
     "decoder" {u_decoder decoder_* flips_*}
