@@ -64,6 +64,16 @@ to = ["core_held_n*"]
 modes = ["func"]
 reason = "asynchronous clear of the reset hold register; its data input is the synchronized core reset, which is low whenever the clear is released, so the register cannot take a wrong value"
 
+# The gate after that register: the memory hold and the partitions' reset.
+# Only the fall of rst_n passes it, since the register is still cleared
+# when rst_n rises.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["g_hd_gate*", "g_llr_gate*", "u_hd_ram_*", "u_llr_ram_*", "u_partition_*"]
+modes = ["func"]
+reason = "asynchronous assertion of the memory hold through the gate after the reset hold register: the fall closes the memory clock gates and the SRAM enables at once and starts the partitions' reset, whose boundary register takes it like a synchronizer's first stage within the reset length; the rise cannot pass, because the register is cleared while rst_n is low and takes the synchronized reset, still low, at the first edge after"
+
 # Resets, each synchronized in its own domain
 [[crossing]]
 scheme = "reset"
