@@ -336,7 +336,8 @@ throughout, so the register files are clocked with random enables and
 addresses until the reset has passed the synchronizer, the partition reset
 register and the boundary register. The change was reviewed against the
 requirements, the RTL, the locked benches, the flow and the sign-off
-configuration. A cover marked planned has not run yet.
+configuration. The covers ran on the release 1.2 candidate
+(``release-candidate-1``).
 
 .. list-table::
    :header-rows: 1
@@ -358,9 +359,9 @@ configuration. A cover marked planned has not run yet.
        released by the synchronized level, clears the enables of every
        SRAM and memory clock gate at both levels (specification, section
        Clocks and resets).
-     - Planned: 100 random starts on both netlists of both revisions,
-       before and after the fix (``random-starts-1``), and ``gatesim`` at
-       all four configurations.
+     - ``random-starts-1``: 4, 3, 2 and 2 of 100 random starts failed on
+       release 1.1's four partition netlists, and none of 100 on each of
+       the candidate's. ``gatesim`` passes at all four configurations.
    * - T1
      - Synchronizer stages cleared asynchronously make ``llr_ready``,
        ``hd_valid`` and ``apb_pready`` fall between clock edges, and the
@@ -369,8 +370,8 @@ configuration. A cover marked planned has not run yet.
      - The synchronizers and the port gating keep their synchronous
        levels. Only the separate hold register is cleared asynchronously,
        and it drives no port.
-     - The slice bench's reset runs pass unchanged on the RTL at both
-       levels (``random-starts-1``).
+     - The slice bench's reset runs pass unchanged in sign-off's
+       ``bench`` and ``gatesim`` at all four configurations.
    * - T2
      - A boundary register cleared asynchronously clears a partition's
        outputs one edge early, and every port bench run fails.
@@ -379,7 +380,8 @@ configuration. A cover marked planned has not run yet.
        added register that ``rst_n`` clears and ``local_rst_n`` releases.
        In the slice, the top's hold register is the partitions' reset
        register, so their ``rst_n`` is defined from power-up.
-     - The port bench passes unchanged on the RTL in both revisions.
+     - The port bench passes unchanged in sign-off's ``bench`` and
+       ``gatesim`` at both partition configurations.
    * - T3
      - ``DFFASRHQNx1``, the kit's only flip-flop with an asynchronous
        clear, is on the flow's dont-use list, so synthesis stops on the
@@ -388,21 +390,25 @@ configuration. A cover marked planned has not run yet.
      - Synthesis frees the cell and then checks that only the hold
        registers use it. The floorplan keeps them out of the scan swap and
        chain stitching, and names them in its check.
-     - Planned: the netlists hold the hold registers as that cell outside
-       every chain, and the scan shift checks pass.
+     - Synthesis maps one hold register a level to that cell and its
+       check passes, the floorplan reports it kept out of scan, and the
+       scan shift checks pass 8 of 8 chains (partition) and 9 of 9
+       (slice) in both revisions.
    * - T4
      - A reset declaration changed in one design file but not in the other
        three fails ``rtl`` at the other levels.
      - medium
      - The four design files declare ``rst_n`` as asynchronous together.
-     - Planned: ``rtl`` at all four configurations.
+     - ``rtl`` passes at all four configurations.
    * - T5
      - The new clear pin is reached from ``rst_n`` in shift, where the
        reset's crossing entry does not apply.
      - low
      - The hold registers stay out of the chains, and the slice has an
        entry of its own for ``rst_n`` in shift, with its reason.
-     - Planned: ``crossings`` in both modes at every level.
+     - ``crossings`` passes at all four configurations. Sign-off
+       searched only ``func``, since shift only shifts the chains, so the
+       shift entry was not exercised.
    * - T6
      - A hold that closes only the clock gates fails the memory clock gate
        test, which expects a macro clock edge in every cycle in which that
@@ -427,8 +433,11 @@ configuration. A cover marked planned has not run yet.
        ``rst_n`` is, from time zero. The partitions' hold registers take
        no gate: there it made ``rst_n`` a path to every memory enable,
        which missed setup by 85.2 ps at global route (``reset-gate-1``).
+       The slice's crossing entries name the gate's loads, with the reason
+       that only the fall of ``rst_n`` passes it.
      - ``random-starts-1``: the same start passes with the changed top,
-       and the release netlists' random starts.
+       and the candidate's four partition netlists pass 100 of 100 starts
+       each. ``crossings`` passes at both slice configurations.
 
 Findings on the release 1.0 build
 ---------------------------------

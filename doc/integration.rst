@@ -333,6 +333,14 @@ slice power, full window, 1.1          294.04 mW base,        ``release-run-6``
 partition power at Eb/N0 5.5 dB, 1.1   65.79 mW base,         ``power-converge-1``
                                        52.40 mW ECO, own
                                        estimate
+partition drop, 1.2 candidate          0.351% (2.46 mV),      ``release-candidate-1``
+                                       an estimate
+top drop, 1.2 candidate                0.861% at the worst    ``release-candidate-1``
+                                       rail, an estimate
+partition power, full window, 1.2      66.42 mW base,         ``release-candidate-1``
+candidate                              57.70 mW ECO
+slice power, full window, 1.2          294.36 mW base,        ``release-candidate-1``
+candidate                              259.46 mW ECO
 =====================================  =====================  =======================
 
 The first rows are release 1.0's averages over the whole workload run.
@@ -412,6 +420,8 @@ partition, full window, TT             base        ECO         run
 workload, Eb/N0 4.5 dB, sign-off       66.40 mW    57.68 mW    ``release-run-6``
 Eb/N0 5.5 dB, own estimate             65.79 mW    52.40 mW    ``power-converge-1``
 slice, workload, sign-off              294.04 mW   259.14 mW   ``release-run-6``
+workload, sign-off, 1.2 candidate      66.42 mW    57.70 mW    ``release-candidate-1``
+slice, workload, 1.2 candidate         294.36 mW   259.46 mW   ``release-candidate-1``
 =====================================  ==========  ==========  ========================
 
 The ECO revision saves 13% of a partition's power on the workload and
@@ -492,5 +502,11 @@ from one of its random starts on the synthesized netlist, before the reset
 has acted, as release 1.0's netlist does from about 4% of starts, and the
 base top's ``levels`` check reads that partition run as open (README, Open
 items). Its hand-off views were not written by ``make handoff``.
+
+Release 1.2 holds the memories from power-up (section Resets). Its
+candidate build (``release-candidate-1``) passes sign-off at all four
+levels, and flat timing and the project's own checks pass on it. Its
+release build from the tag has not run, and its hand-off views were not
+written from a release build.
 
 The SRAM timing stays an estimate until slow and fast models exist.

@@ -51,6 +51,8 @@ release-run-6           stc_slice      8          routing    +47.8     0        
 partition-gates-3       stc_partition  8          routing    +5.9      0         +2.8   0         31,863        6,390
 partition-gates-4       stc_partition  6          routing    +5.4      0         +3.0   0         see record    see record
 slice-gates             stc_slice      8          routing    +56.2     0         -1.4   0         12,828 (top)  74,027
+release-candidate-1     stc_partition  8          routing    +5.1      0         +2.8   0         31,612        6,395
+release-candidate-1     stc_slice      8          routing    +7.5      0         +3.0   0         12,678 (top)  74,027
 ======================  =============  =========  =========  ========  ========  =====  ========  ============  ==========
 
 Area is the placed standard-cell and macro area of a partition, and the die
@@ -163,3 +165,13 @@ Release 1.1 (memory clock gates):
 * ``top-reroute-stop.rst``: the top's reroute stop on a scan pin traced
   to wire ends left on pins at the router's box edges, and the flow step
   that takes those wires off before the reroute.
+* ``reset-gate-1.rst``: the reset hold gate in every hold register put the
+  partition's ``rst_n`` ahead of every memory enable (-85.2 ps at global
+  route), so only the top's hold is gated.
+* ``random-starts-1.rst``: the partition bench from 100 random starts on
+  each partition netlist, before and after the reset hold.
+* ``top-hold-1.rst``: the top's flow ends meeting its own hold target,
+  with the views' raise set from flat timing and a second repair round.
+* ``release-candidate-1.rst``: the release 1.2 candidate, signed off at
+  all four levels with ``--record``, its hold buffers by group and its own
+  checks.

@@ -156,12 +156,30 @@ none of the 120 endpoints falls below the margin. The miss therefore
 comes from on-chip variation over two clock paths that never meet, not
 from skew or a short data path.
 
+Through routing
+---------------
+
+The release 1.2 candidate (``release-candidate-1``) ran the step through
+routing in both revisions. Its partition holds 1,585 hold buffers at the
+end (release 1.1: 1,742), of which the decoder's own registers take 690
+(1,111) and its scan inputs 149 (210); the ECO adds none. The stage moved
+two value gates::
+
+    cts: u_decoder.g_value*, 6 clock gates on clknet_leaf_2_clk, 2 moved
+    cts: u_decoder.g_sign_delay*, 4 clock gates on clknet_leaf_0_clk, 0 moved
+    check: shared clock gate nets PASS, 10 gates in 2 groups
+
+The load bus inputs took 308 buffers against 117, so the whole partition
+gained less than the decoder did. Cell area is 4,522.6 um2 (release 1.1:
+4,518.1) and power 66.42 mW base and 57.70 mW ECO (66.40 and 57.68), so
+neither was recovered in total. The hold buffers hold 115.6 um2 of the
+candidate's cells; release 1.1's split by cell group was not measured.
+
 Not checked
 -----------
 
-Only the clock tree stage was run. Global route, the routed repair and
-sign-off were not run with the step, so their hold buffers are not known.
-The step was not run at the slice, where it does nothing because the
+The first runs of this record took only the clock tree stage, and the
+section above gives the candidate's figures after routing. The step was not run at the slice, where it does nothing because the
 slice names no groups. The stage timings and the counts by stage pair
 come from one placed database. A fresh timing session of each written
 database gives setup WNS +0.72 ps (release) and +1.68 ps (new) and hold

@@ -144,7 +144,7 @@ estimate takes the same layer values for every net (``set_wire_rc
 global route 2.6 ps pessimistic on average, and the TNS is pessimistic.
 
 Trial with the fitted values
----------------------------
+----------------------------
 
 The partition of release 1.2 (commit 10b39d8 with the clock tree step of
 ``decoder-leaf-1``) was then built with the fitted values through routing
@@ -165,6 +165,15 @@ extracted routed setup TNS              -128.6 ps        -1.7 ps
 global route less extraction            32.8 ps          0.9 ps
 SLVT swaps in the routed repair         163              101
 ======================================  ===============  ==================
+
+The release 1.2 candidate (``release-candidate-1``), whose partition has
+the same logic as the trial, read +0.2 ps at global route after its repair
+and -5.8 ps on the extraction of the detailed route, 6.0 ps apart, and its
+routed repair swapped 85 cells to SLVT::
+
+    global_route: setup WNS 0.2 ps, TNS 0.0 ps, hold WNS 1.7 ps
+    eco_timing: routed setup WNS -5.8 ps, hold WNS -3.4 ps
+    eco_timing: 85 cells swapped to SLVT, setup WNS 5.0 ps, hold WNS 3.0 ps
 
 Not checked
 -----------
