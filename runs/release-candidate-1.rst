@@ -102,14 +102,19 @@ total                                          1,585   1,742
 
 The candidate's other groups are the ring outputs (130), the other units'
 scan inputs (93) and the control inputs (2). The decoder's own registers
-take 421 fewer, the gain of the shared leaf
-step (``decoder-leaf-1``). The load bus inputs take 191 more, which is not
-traced. The candidate's 1,585 hold buffers hold 115.6 um2 of the
-partition's 4,522.6 um2 of cells. The partition's cell area is 4.5 um2
-larger than release 1.1's and its power 0.02 mW higher, so the buffers
-saved (about 11 um2 at this mean size) were taken up by other changes, among
-them the reset hold's gates. Release 1.1's area and power by cell group
-were not measured, so that split is not known.
+take 421 fewer, the gain of the shared leaf step (``decoder-leaf-1``). The
+load bus inputs take 191 more. On the final database at FF, the load registers behind
+``u_load_drain.u_load_gate_1`` are clocked at 181.2 ps
+(``load_data_1[117]``), 40.6 ps after the register from which the input
+budgets count (140.6 ps), while a load input's minimum delay is 30 ps, so
+each such input needs about 26 ps of hold buffers; that one has five and
+keeps +23.6 ps. Release 1.1's latency at those registers was not measured,
+so why the count rose is not known. The candidate's 1,585 hold buffers
+hold 115.6 um2 of the partition's 4,522.6 um2 of cells. The partition's
+cell area is 4.5 um2 larger than release 1.1's and its power 0.02 mW
+higher, so the buffers saved (about 11 um2 at this mean size) were taken
+up by other changes, among them the reset hold's gates. Release 1.1's area
+and power by cell group were not measured, so that split is not known.
 
 The top's groups: LLR intake registers 754, SRAM inputs 308, load engine
 scan 48, partition pins 20 (load bus 1, control 4, scan 15), other 26.
