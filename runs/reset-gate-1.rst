@@ -33,10 +33,10 @@ global route           -85.2           -510.3
 
 The partition keeps 338.9 ps of a cycle for an input (specification,
 section Port timing), and the gate's fan-out to the eight memory clock gates
-and the register files' enables spans the partition. In release 1.1 and in the first
-trial, which had no gate, the same falling edge reached the enables only
-through the register's clear arc, which timing does not follow, and the
-partition met timing.
+and the register files' enables spans the partition. In the first trial, which
+had the hold register without the gate, the same falling edge reached the
+enables only through the register's clear arc, which timing does not
+follow, and the partition met timing.
 
 Fix
 ---
@@ -49,6 +49,18 @@ apply a clear that is active from the start (``signoff help function``,
 section gatesim, and the models that it writes). At the top ``rst_n`` is an
 asynchronous input bounded to one cycle, and the gate lies inside that
 bound.
+
+Result
+------
+
+The next candidate (``release-candidate-1``, commit 6259c72) read +0.2 ps
+at the partition's global route, and ``rst_n`` no longer starts a setup
+path there. At the top the gate's loads, the four memory clock gates, the
+six SRAM enables and the four partitions' ``rst_n``, failed ``crossings``
+on its global route database until the slice's configuration named them in
+an entry of their own (commit c7395f8). The top then signed off with the
+gate, and its worst path from ``rst_n`` keeps 412.2 ps of its one-cycle
+bound at SS.
 
 Not checked
 -----------
