@@ -24,18 +24,20 @@ from commit 26e692c, was stopped in detailed routing (``reset-gate-1``).
 Sign-off
 --------
 
-==========================  =====================================
-level                       ``signoff run --record``
-==========================  =====================================
-``stc_partition``           SIGNOFF PASS, 28 passed
-``stc_partition_eco``       SIGNOFF PASS, 29 passed
-``stc_slice``               SIGNOFF PASS, 29 passed
-``stc_slice_eco``           SIGNOFF PASS, 30 passed
-==========================  =====================================
+==========================  =========================  ===========================
+level                       ``signoff run --record``   ``signoff run --release``
+==========================  =========================  ===========================
+``stc_partition``           SIGNOFF PASS, 28 passed    SIGNOFF PASS, 29 passed
+``stc_partition_eco``       SIGNOFF PASS, 29 passed    SIGNOFF PASS, 30 passed
+``stc_slice``               SIGNOFF PASS, 29 passed    SIGNOFF PASS, 30 passed
+``stc_slice_eco``           SIGNOFF PASS, 30 passed    SIGNOFF PASS, 31 passed
+==========================  =========================  ===========================
 
-``record`` read not applicable in each run, because ``--record`` wrote the
-figures to ``runs/signoff.csv`` in place of comparing them. The release run
-compares them and counts one check more at each level.
+``record`` read not applicable in the first runs, because ``--record``
+wrote the figures to ``runs/signoff.csv`` in place of comparing them. The
+``--release`` runs, each in a folder of its own on the same databases from
+commit 767141e, compared them and passed ``record``, so each counts one
+check more.
 
 =================================  ====================  ====================
 figure                             base                  ECO
