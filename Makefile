@@ -28,7 +28,7 @@ PARTITION_VIEW_FILES := $(PARTITION_BUILD)/views/stc_partition.lef \
 	$(PARTITION_BUILD)/views/stc_partition_fast.lib
 LEVEL_VIEWS := $(if $(filter stc_slice,$(LEVEL)),$(PARTITION_VIEW_FILES))
 
-.PHONY: synth floorplan pdn place cts grt route gds views picture ci ci-flow ci-model ci-scan-out ci-memory-gates ci-early clean
+.PHONY: synth floorplan pdn place cts grt route gds views picture ci ci-flow ci-model ci-scan-out ci-memory-gates ci-apb-reset ci-early clean
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -175,7 +175,11 @@ ci-scan-out:
 ci-memory-gates:
 	tests/unit/run_memory_gates.sh
 
-ci: ci-model ci-scan-out ci-memory-gates
+# presetn swept across an APB access on the slice's RTL
+ci-apb-reset:
+	tests/unit/run_apb_reset.sh
+
+ci: ci-model ci-scan-out ci-memory-gates ci-apb-reset
 	$(MAKE) -j 3 ci-function-stc_partition ci-function-stc_slice ci-early
 
 clean:

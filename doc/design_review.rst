@@ -439,6 +439,56 @@ configuration. The covers ran on the release 1.2 candidate
        and the candidate's four partition netlists pass 100 of 100 starts
        each. ``crossings`` passes at both slice configurations.
 
+Changes after release 1.2
+-------------------------
+
+The APB core's response register changes the RTL of the top after freeze.
+The change was reviewed against the interface description, the RTL of both
+sides of the APB handshake and the slice's crossing entries. The partition's
+RTL and layout do not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - U1
+     - ``presetn`` alone falls after the acknowledge of a served access has
+       passed the first ``pclk`` synchronizer stage, from about 20 ns to
+       28 ns after the first edge of the access phase. The core's reset
+       clears the read data and error that the acknowledge qualifies, and
+       the target takes them one or two ``pclk`` edges later, while it is
+       still out of reset. A bus master that holds the access until the
+       second edge after the fall sees a read of ``ID`` complete with 0 and
+       a write to a read-only register complete without ``apb_pslverr``.
+     - high
+     - The response has no reset and changes only at the ``clk`` edge at
+       which the acknowledge toggles, so it holds the served result for as
+       long as the handshake is pending. The request fields on ``pclk``
+       already change only when a request starts, with none pending. The
+       acknowledge itself is still reset. That change reaches the target's
+       comparison at the third ``pclk`` edge after the fall at the earliest,
+       after ``apb_pready`` has been gated at the second.
+     - ``tb/stc_apb_reset_tb.sv``, an extra bench of both slice
+       configurations, sweeps the fall over a read of ``ID`` and a write to
+       ``ID`` in 0.25 ns steps and checks every completion against the
+       access table: 63 of 520 trials failed on the release 1.2 RTL, none
+       after the fix (``apb-presetn-1``).
+   * - U2
+     - The slice's crossing entry for ``rst_n`` in shift named no endpoint,
+       so it excused every crossing from ``rst_n`` in shift, although the
+       gate after the top's reset hold register takes ``rst_n`` to the
+       partitions, the SRAM enables and the memory clock gates.
+     - low
+     - The entry lists the reset hold register and the gate's loads, as the
+       func entry does, with a reason for each.
+     - ``crossings`` in func and shift at both slice levels
+       (``apb-presetn-1``).
+
 Findings on the release 1.0 build
 ---------------------------------
 

@@ -280,9 +280,11 @@ Every access that the core serves while it is in reset ends with
 
 ``presetn`` alone resets the APB registers on ``pclk`` and the core side of the
 handshake. ``apb_pready`` is 0 from the second rising edge of ``pclk`` after
-``presetn`` falls. An access in progress is abandoned and does not complete,
-so the bus master, which is reset by ``presetn`` as well, must start it again
-after the release. A write whose request had reached the core is performed at
+``presetn`` falls. An access whose acknowledge has already reached the
+``pclk`` side completes at the first or second rising edge of ``pclk`` after
+the fall, with its normal result. Every other access in progress is abandoned
+and does not complete, so the bus master, which is reset by ``presetn`` as
+well, must start it again after the release. A write whose request had reached the core is performed at
 most once, so its ``FLUSH`` or ``CLEAR_ERR`` may or may not take effect. The
 window, the counters, ``STATUS`` and the data ports are not affected.
 

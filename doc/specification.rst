@@ -473,7 +473,10 @@ The core side of the APB handshake (its request synchronizer and acknowledge
 register) is reset by ``presetn`` synchronized into ``clk``, not by
 ``rst_n``. An access that reaches the core while the core is in reset is
 acknowledged without effect and ends with ``apb_pslverr``, and a read then
-returns 0.
+returns 0. The response that the acknowledge qualifies (read data and error)
+has no reset and changes only when the acknowledge toggles, so an access
+whose acknowledge has reached the ``pclk`` side completes with its served
+result even if ``presetn`` falls before the target takes the response.
 
 Memory clock gates
 ~~~~~~~~~~~~~~~~~~

@@ -106,8 +106,6 @@ module stc_apb_core
   always_ff @(posedge clk) begin
     if (!apb_core_rst_n) begin
       acknowledge <= 1'b0;
-      response_data <= 32'd0;
-      response_error <= 1'b0;
       flush_request <= 1'b0;
       clear_error <= 1'b0;
     end else begin
@@ -115,18 +113,28 @@ module stc_apb_core
       clear_error <= 1'b0;
       if (access_valid) begin
         acknowledge <= !acknowledge;
-        if (!core_rst_n) begin
-          response_data <= 32'd0;
-          response_error <= 1'b1;
-        end else if (access_write) begin
-          response_data <= 32'd0;
-          response_error <= access_address != ADDR_CONTROL;
+        if (core_rst_n && access_write) begin
           flush_request <= access_address == ADDR_CONTROL && access_data[0];
           clear_error <= access_address == ADDR_CONTROL && access_data[1];
-        end else begin
-          response_data <= read_value;
-          response_error <= read_error;
         end
+      end
+    end
+  end
+
+  // Change the response only with the acknowledge toggle. The pclk side
+  // takes it two pclk edges after the toggle, whatever the reset on clk
+  // has done since, so presetn leaves it alone.
+  always_ff @(posedge clk) begin
+    if (apb_core_rst_n && access_valid) begin
+      if (!core_rst_n) begin
+        response_data <= 32'd0;
+        response_error <= 1'b1;
+      end else if (access_write) begin
+        response_data <= 32'd0;
+        response_error <= access_address != ADDR_CONTROL;
+      end else begin
+        response_data <= read_value;
+        response_error <= read_error;
       end
     end
   end

@@ -85,12 +85,13 @@ modes = ["func"]
 reason = "outside pins, each taken by a two-register reset synchronizer"
 
 # In shift the synchronizers' inputs are cut by their scan muxes, and
-# rst_n reaches only the clear pin of the reset hold register
+# rst_n reaches the reset hold register and the gate after it
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
+to = ["core_held_n*", "g_hd_gate*", "g_llr_gate*", "u_hd_ram_*", "u_llr_ram_*", "u_partition_*"]
 modes = ["shift"]
-reason = "in shift rst_n reaches only the clear pin of the reset hold register, which is outside every chain and only holds the SRAM enables and the partitions' resets low"
+reason = "in shift rst_n reaches the clear pin of the reset hold register, which is in no chain, and through the gate after it the enables of the four memory clock gates, which scan_en opens, the six SRAM enables, which only stop writes of shift data that leave the contents undefined anyway, and the partitions' rst_n, which in each partition clears its own reset hold registers, also in no chain, and reaches its boundary reset register only through that register's scan mux, which takes chain data in shift; no register of a chain takes rst_n, so the shifted data does not depend on it"
 
 # APB request and acknowledge, and the fields that they qualify
 [[crossing]]
@@ -102,6 +103,13 @@ reason = "toggle handshake between pclk and clk"
 scheme = "qualified"
 from = ["request_write", "request_address", "request_data", "response_data", "response_error"]
 reason = "held stable while the handshake is pending and taken only on a synchronized toggle"
+
+# Sweep of a presetn fall across an APB access, in a bench of its own
+# since the released bench is locked
+[[extra_bench]]
+top = "stc_apb_reset_tb"
+files = ["tb/stc_apb_reset_tb.sv"]
+plusargs = ["+test=presetn_sweep"]
 
 [[inserted]]
 hold = { scan_en = 0 }
