@@ -106,17 +106,21 @@ Findings
      - A flow that holds ``scan_en`` at 1 for shift times no register behind
        a clock gate, because OpenSTA passes no clock edge through an ICG whose
        SE is held at 1. A hold violation from an ungated to a gated register
-       in the chain is never repaired and fails sign-off's shift mode at FF.
+       in the chain is never repaired. Sign-off's shift mode holds
+       ``scan_en`` at 1 as well and times no gated register, so it does not
+       find such a violation either.
      - medium
      - The flow's constraints leave ``scan_en`` free with an input delay, so
        repair sees the paths of both modes. Only sign-off holds it, at 0 in
        func and 1 in shift (specification, section Scan and test).
-     - The flow's ``check_setup -no_clock``, and a count of the register data
-       and scan inputs that no timing path reaches, which must be zero. The
-       count is needed because ``check_setup -no_clock`` does not list a
-       register behind a gate that case analysis holds open. Passed in the
-       flow and func modes on the placed partition. Sign-off hold in shift
-       at FF: see the first sign-off run.
+     - The shift timing check (``flow/checks/shift_timing.tcl``) reads each
+       final routed database with its parasitics in mode ``shift_free``,
+       with ``scan_en`` free, and times setup and hold at every scan input
+       and scan output at each corner, gated registers included.
+       ``make signoff`` runs it at both levels, and CI does not. The placed
+       design check in CI runs ``check_setup -unconstrained_endpoints`` in
+       the flow and func modes and skips shift. Passed on the release 1.2
+       candidate (``release-candidate-1``).
    * - R7
      - If both codewords' write enables come from the pair's valid, synthesis
        merges them and folds each macro's 64 mask bits into four terms. The

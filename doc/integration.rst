@@ -433,7 +433,7 @@ under sign-off on the workload.
 The error rates come from the reference model (``error-rate-1``). Both
 revisions decode the same channel values, streams of 24 blocks with a flush
 after each, at ``LIST_SIZE`` 8, on an AWGN channel with 4-bit quantization
-at scale 1.0. The BER counts the payload bits of ``hd_data`` (bits 55 to 0)
+at scale 1.0 (interface description, section Channel values). The BER counts the payload bits of ``hd_data`` (bits 55 to 0)
 of every block. The intervals are 95% intervals with the stream as the unit,
 because the errors of a block come in bursts and the blocks of a stream are
 coupled. The difference is taken stream by stream on the same noise.

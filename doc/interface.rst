@@ -67,6 +67,11 @@ The intake counts beats and ends a block at its 128th beat. A beat whose
 does not extend it. Such a beat sets ``STATUS.FRAME_ERR`` at the ``clk`` edge
 after its transfer.
 
+The decoder is tuned for magnitudes at scale 1.0: for a received BPSK value
+``y`` (bit 0 sent as +1, bit 1 as -1) on an AWGN channel of deviation ``σ``,
+the magnitude is min(7, floor(\|2y/σ²\|)) and bit 3 is 1 where ``y`` is
+negative.
+
 Blocks are numbered from 1 after each reset and after each flush. The first
 block of a stream is coded against the all-zero block ``B(0)``.
 
@@ -81,7 +86,9 @@ parity. ``hd_last`` is 1 on beat 63.
 A block leaves the window eight passes after it entered, so the first block
 of a stream appears on ``hd_`` only after eight further blocks have been
 received, or after a flush. Back-pressure on ``hd_`` fills the two output
-buffers and then stalls the window at the next load phase that must drain a
+buffers. An output buffer is free again once the last row of its block has
+been read into the output stage, which holds up to four beats. Back-pressure
+then stalls the window at the next load phase that must drain a
 block. Once the intake's two block buffers are full as well, ``llr_ready``
 stays 0 from the end of the block in progress. No data is ever lost or
 reordered.
@@ -122,7 +129,8 @@ register     bits   field                 function
 ``CONFIG``   4:0    ``LIST_SIZE``         8, the number of test patterns
 ``CONFIG``   15:8   ``PHASE_CYCLES / 4``  37, for a phase of 148 ``clk`` cycles
 ``CONTROL``  0      ``FLUSH``             1 requests a flush
-``CONTROL``  1      ``CLEAR_ERR``         1 clears ``STATUS.FRAME_ERR``
+``CONTROL``  1      ``CLEAR_ERR``         1 clears ``STATUS.FRAME_ERR`` at the ``clk``
+                                          edge after the core serves the write
 ``STATUS``   0      ``FLUSH_BUSY``        1 from a flush request until the window has
                                           restarted
 ``STATUS``   1      ``FRAME_ERR``         1 after a misplaced ``llr_last``, held until
@@ -198,7 +206,7 @@ more once five ``clk`` periods exceed one ``pclk`` period. An access while
 ``rst_n`` holds the core in reset takes the same time, because the core side
 of the handshake is reset by ``presetn`` alone. A request is launched only
 after the previous access has completed, so accesses take effect in the order
-of the bus.
+of the bus. ``pclk`` may stop while no access is in progress.
 
 Flush
 ~~~~~
@@ -207,8 +215,9 @@ Writing 1 to ``CONTROL.FLUSH`` releases the blocks still in the window
 without further input. ``FLUSH_BUSY`` rises at the ``clk`` edge after the
 core serves the write, so while the window holds received blocks, the next
 access reads it as 1. It stays 1 until every received block has been drained
-to the output buffers and the window has restarted. Up to two blocks may
-still be sent on ``hd_`` after it falls, and back-pressure on ``hd_`` holds
+to the output buffers and the window has restarted. Up to two blocks and the
+last four beats of a third may still be sent on ``hd_`` after it falls, and
+back-pressure on ``hd_`` holds
 the flush for as long as it lasts (with ``STALL_OUT`` at 1).
 
 A block whose first beat is transferred at or before the edge at which
@@ -217,9 +226,11 @@ while the flush is busy. ``llr_ready`` is 0 from the edge at which the last
 beat of the block in progress is taken, or from the edge at which
 ``FLUSH_BUSY`` rises when no block is in progress, and it returns one ``clk``
 cycle after ``FLUSH_BUSY`` falls. A flush while neither the window nor the
-intake holds a received block restarts the window at the end of the current
-phase, within 148 ``clk`` cycles.
+intake holds a received block restarts the window at the end of the phase in
+progress, or one ``clk`` cycle after ``FLUSH_BUSY`` rises when the window is
+waiting for a block, within 148 ``clk`` cycles.
 
+A request reaches the window at the ``clk`` edge after the core serves it.
 A flush request that reaches the window while ``FLUSH_BUSY`` is 1 has no
 effect and is not queued. This includes the last ``clk`` cycle of a flush, so
 a request made near the end of a flush can be lost. To flush again, you wait
@@ -259,7 +270,10 @@ buffers, the counters, ``STATUS``, the flush state and the partitions.
 ``llr_ready`` and ``hd_valid`` are 0 from the second rising edge of ``clk``
 after ``rst_n`` falls (the third when ``rst_n`` falls within the
 synchronizer's setup time of an edge), and a transfer counts only at an edge
-where they were 1. ``hd_last`` is 0 from the edge after. The SRAM contents are
+where they were 1. ``hd_last`` is 0 from the edge after. ``llr_ready`` is 1
+from the third rising edge of ``clk`` after ``rst_n`` rises (the fourth when
+``rst_n`` rises within the synchronizer's setup time of an edge), so the first
+beat is taken at the fourth at the earliest. The SRAM contents are
 not cleared, a block in progress on ``llr_`` or ``hd_`` is cut short, and a
 new stream starts after the release.
 
