@@ -124,3 +124,29 @@ hold register's clear, the four memory clock gates' ``ENA``, the six SRAMs'
 ``ce_in``, the four partitions' ``rst_n`` and the ``D`` pin of the core
 reset synchronizer's first stage, which its scan flop's mux cuts in shift.
 The entry names the first 15.
+
+ECO top
+-------
+
+The ECO revision's top (``make synth gds route LEVEL=stc_slice
+REVISION=eco``) was built from this top's database and release 1.2's ECO
+partition, copied from ``release-run-7``'s build with the ECO tree's copy
+of ``stc_apb_core.sv`` replaced by the fixed file, which the ECO patch
+does not touch. Its sign-off did not run: the partition's ECO sign-off,
+repeated in this tree for ``levels``, was still running beside the
+release build when the time for this run ran out.
+
+Not checked
+-----------
+
+The bench sweeps the fall against one phase of ``clk`` to ``pclk`` per
+offset. The phase drifts from trial to trial but is not swept, and the
+faulty RTL's window edge at R + 28 ns came out ragged (the write failed
+at R + 28.125 ns but not at R + 27.875 ns). It reads only ``ID``. The
+point at which an access is abandoned comes from the bench's model of the
+master's own reset synchronizer, and what the slice drives after the
+master has dropped ``apb_psel`` is not checked. Its wait-state check
+holds only while five ``clk`` periods are shorter than one ``pclk``
+period. Gate-level simulation of the bench is not run, because sign-off
+runs an extra bench only in coverage and mutants, not in ``bench`` or
+``gatesim``.
