@@ -16,7 +16,8 @@ slice. A partition is 97.2 x 133.38 um. You integrate the slice as one hard
 block. The partition's views are handed off as well, because the slice's
 netlist and parasitics stop at the partition instances.
 
-Both levels of both revisions are signed off (``release-run-5``). Section
+Both levels of both revisions of release 1.2 are signed off
+(``release-run-7``). Section
 Sign-off status says what is estimated or not judged, and you should read it
 before you use any figure below.
 
@@ -333,14 +334,14 @@ slice power, full window, 1.1          294.04 mW base,        ``release-run-6``
 partition power at Eb/N0 5.5 dB, 1.1   65.79 mW base,         ``power-converge-1``
                                        52.40 mW ECO, own
                                        estimate
-partition drop, 1.2 candidate          0.351% (2.46 mV),      ``release-candidate-1``
+partition drop, 1.2                    0.351% (2.46 mV),      ``release-run-7``
                                        an estimate
-top drop, 1.2 candidate                0.861% at the worst    ``release-candidate-1``
+top drop, 1.2                          0.861% at the worst    ``release-run-7``
                                        rail, an estimate
-partition power, full window, 1.2      66.42 mW base,         ``release-candidate-1``
-candidate                              57.70 mW ECO
-slice power, full window, 1.2          294.36 mW base,        ``release-candidate-1``
-candidate                              259.46 mW ECO
+partition power, full window, 1.2      66.42 mW base,         ``release-run-7``
+                                       57.70 mW ECO
+slice power, full window, 1.2          294.36 mW base,        ``release-run-7``
+                                       259.46 mW ECO
 =====================================  =====================  =======================
 
 The first rows are release 1.0's averages over the whole workload run.
@@ -503,10 +504,17 @@ has acted, as release 1.0's netlist does from about 4% of starts, and the
 base top's ``levels`` check reads that partition run as open (README, Open
 items). Its hand-off views were not written by ``make handoff``.
 
-Release 1.2 holds the memories from power-up (section Resets). Its
-candidate build (``release-candidate-1``) passes sign-off at all four
-levels, and flat timing and the project's own checks pass on it. Its
-release build from the tag has not run, and its hand-off views were not
-written from a release build.
+Release 1.2 holds the memories from power-up (section Resets). Its build
+from the tag (``release-run-7``) gives ``SIGNOFF PASS`` at all four levels,
+and so does ``signoff run --release``. Flat timing and the project's own
+checks pass on it, ``signoff/pending`` lists no open item, and the
+hand-off folders were built from that run with ``make handoff``.
+
+Release 1.2 can complete an APB access with read data 0 or without
+``apb_pslverr`` when ``presetn`` alone falls while the access's
+acknowledge crosses to ``pclk`` (design review, row U1). The fix is in the
+design after release 1.2 and is not released. Until then, reset the bus
+master with ``presetn`` and discard an access that completes in the two
+``pclk`` cycles after ``presetn`` falls.
 
 The SRAM timing stays an estimate until slow and fast models exist.

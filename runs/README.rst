@@ -53,6 +53,9 @@ partition-gates-4       stc_partition  6          routing    +5.4      0        
 slice-gates             stc_slice      8          routing    +56.2     0         -1.4   0         12,828 (top)  74,027
 release-candidate-1     stc_partition  8          routing    +5.1      0         +2.8   0         31,612        6,395
 release-candidate-1     stc_slice      8          routing    +7.5      0         +3.0   0         12,678 (top)  74,027
+release-run-7           stc_partition  8          routing    +5.1      0         +2.8   0         31,612        6,395
+release-run-7           stc_slice      8          routing    +7.5      0         +3.0   0         12,678 (top)  74,027
+apb-presetn-1           stc_slice      8          routing    +12.1     0         +2.8   0         12,748 (top)  74,027
 ======================  =============  =========  =========  ========  ========  =====  ========  ============  ==========
 
 Area is the placed standard-cell and macro area of a partition, and the die
@@ -175,3 +178,7 @@ Release 1.1 (memory clock gates):
 * ``release-candidate-1.rst``: the release 1.2 candidate, signed off at
   all four levels with ``--record``, its hold buffers by group and its own
   checks.
+* ``release-run-7.rst``: release 1.2 from one ``make signoff`` of its tag,
+  ``SIGNOFF PASS`` at all four levels and with ``--release``.
+* ``apb-presetn-1.rst``: the APB response kept under ``presetn``, its
+  sweep bench before and after, and the base top rebuilt and signed off.
