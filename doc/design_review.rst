@@ -119,8 +119,8 @@ Findings
        and scan output at each corner, gated registers included.
        ``make signoff`` runs it at both levels, and CI does not. The placed
        design check in CI runs ``check_setup -unconstrained_endpoints`` in
-       the flow and func modes and skips shift. Passed on the release 1.2
-       candidate (``release-candidate-1``).
+       the flow and func modes and skips shift. Passed in release 1.2's
+       build (``release-run-7``).
    * - R7
      - If both codewords' write enables come from the pair's valid, synthesis
        merges them and folds each macro's 64 mask bits into four terms. The
