@@ -125,6 +125,21 @@ hold register's clear, the four memory clock gates' ``ENA``, the six SRAMs'
 reset synchronizer's first stage, which its scan flop's mux cuts in shift.
 The entry names the first 15.
 
+Own checks on the fixed base top, ``make -k check-scan-stc_slice
+check-shift-timing-stc_slice check-xstate check-targets-stc_slice
+check-flat``, all passed:
+
+================================  ============================================
+check                             result
+================================  ============================================
+scan shift                        9 of 9 chains (slice)
+shift timing, FF hold             +2.8 ps (slice)
+four-state power-up               pass
+floorplan, SLVT share, chains     pass; SLVT 0.80% of the whole slice
+flat timing                       FLAT PASS: func SS setup +10.3 ps, func FF
+                                  hold +1.0 ps (release 1.2: +6.8, +1.5 ps)
+================================  ============================================
+
 ECO top
 -------
 
