@@ -490,12 +490,11 @@ RTL and layout do not change.
      - low
      - The entry lists the reset hold register and the gate's loads, as the
        func entry does, with a reason for each.
-     - ``crossings`` passes 8 of 8 at ``stc_slice``, but sign-off does not
+     - ``crossings`` passes 8 of 8 at both slice levels, but sign-off does not
        search shift mode, so it lists the entry without matching it. A
        fan-out trace of ``rst_n`` on the final database reaches the 15
        endpoints that the entry names and the core reset synchronizer's
        ``D`` pin, which its scan mux cuts in shift (``apb-presetn-1``).
-       ``stc_slice_eco`` has not run with the entry.
 
 Findings on the release 1.0 build
 ---------------------------------

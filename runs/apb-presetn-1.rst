@@ -147,9 +147,16 @@ The ECO revision's top (``make synth gds route LEVEL=stc_slice
 REVISION=eco``) was built from this top's database and release 1.2's ECO
 partition, copied from ``release-run-7``'s build with the ECO tree's copy
 of ``stc_apb_core.sv`` replaced by the fixed file, which the ECO patch
-does not touch. Its sign-off did not run: the partition's ECO sign-off,
-repeated in this tree for ``levels``, was still running beside the
-release build when the time for this run ran out.
+does not touch. The ECO partition was signed off again in this tree for
+``levels`` (``SIGNOFF PASS``, 30 passed), and then the ECO top with
+``--record``::
+
+    SIGNOFF PASS stc_slice_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+``frozen`` (6 of 6), ``equiv`` (6 of 6) and ``crossings`` (8 of 8)
+passed. Power 259.32 mW (release 1.2: 259.46 mW), setup +13.01 ps and
+hold +3.55 ps as in the base top, IR drop 0.844% (0.876%). The ECO
+revision's scan shift check was not run on this top.
 
 Not checked
 -----------

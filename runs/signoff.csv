@@ -40,16 +40,16 @@ stc_slice,synth_cells,9870
 stc_slice,timed_endpoints,15230
 stc_slice,wire_length_um,324423
 stc_slice_eco,bench_cycles_per_block,296
-stc_slice_eco,cell_area_um2,1931.16
+stc_slice_eco,cell_area_um2,1934.27
 stc_slice_eco,core_area_um2,102838
 stc_slice_eco,die_area_um2,104278
 stc_slice_eco,excepted_endpoints,264
 stc_slice_eco,exceptions,8
-stc_slice_eco,hold_slack_ns,0.003601
+stc_slice_eco,hold_slack_ns,0.003547
 stc_slice_eco,max_delays_ns,0.8889
 stc_slice_eco,period_ns,0.8889
-stc_slice_eco,power_mw,259.46
-stc_slice_eco,setup_slack_ns,0.00684
-stc_slice_eco,synth_cells,9894
+stc_slice_eco,power_mw,259.322
+stc_slice_eco,setup_slack_ns,0.013012
+stc_slice_eco,synth_cells,9870
 stc_slice_eco,timed_endpoints,15230
-stc_slice_eco,wire_length_um,324585
+stc_slice_eco,wire_length_um,324423
