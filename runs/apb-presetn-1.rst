@@ -155,8 +155,31 @@ does not touch. The ECO partition was signed off again in this tree for
 
 ``frozen`` (6 of 6), ``equiv`` (6 of 6) and ``crossings`` (8 of 8)
 passed. Power 259.32 mW (release 1.2: 259.46 mW), setup +13.01 ps and
-hold +3.55 ps as in the base top, IR drop 0.844% (0.876%). The ECO
-revision's scan shift check was not run on this top.
+hold +3.55 ps as in the base top, IR drop 0.844% (0.876%).
+
+The ECO revision's own checks, ``make signoff-eco-checks``, then ran on the
+netlists of the databases that ``stc_slice_eco`` was signed off with: the
+fixed top's ``build/stc_slice/final.v`` (the ECO top's ``final.odb`` is
+byte for byte the base top's) and the ECO partition's
+``build/eco/stc_partition/final.v``. It took 6 minutes and exited with
+status 0::
+
+    run_partition_skip: PASS
+    8 chains passed, 0 failed
+    SCAN PASS
+    9 chains passed, 0 failed
+    SCAN PASS
+
+================================  ============================================
+check                             result
+================================  ============================================
+skip bench, patched RTL           pass, 4 seeds
+scan shift, ECO partition         8 of 8 chains, 4,762 scan flops
+scan shift, ECO slice             9 of 9 chains, 21,742 scan flops
+================================  ============================================
+
+The skip bench and the partition's scan shift read inputs that the fix did
+not change and ran again with the rest of the target.
 
 Not checked
 -----------
